@@ -1,0 +1,386 @@
+tianguan-ccc plan
+=================
+
+tianguan-ccc collects calorimeter energy around tracks for one 60-degree phi
+sector of the endcap Level-1 trigger. The ASIC carries six of them. Every 648
+cycles of the 1.443 GHz core clock (18 bunch crossings, 36 core cycles each) it
+takes one event of 1,152 eta-phi bins in twelve layers, and up to 4 x LANES
+tracks sorted by pT. Each track opens a 5x5-bin window, and the block sends one
+shower record per track with the track's energy in each layer and its
+energy-weighted eta and phi offsets. A bin inside several windows counts only
+for the highest-pT track of the event. The design is one flat level,
+``tianguan_ccc``, with 21 SRAM macros and ``LANES`` cone lanes (8).
+
+This page is the specification. The ports, words and registers are in
+doc/interface.rst (Interface), the floorplan, power grid and clock tree in
+doc/physical.rst (Physical design), and the review of the plan in
+doc/design_review.rst (Design review).
+
+Grid, tiles and banks
+---------------------
+
+The sector grid has 24 eta rows and 48 phi columns. A tile is 3x3 bins, so the
+grid has 8 tile rows by 16 tile columns, 128 tiles in all, numbered row-major
+(tile = 16 x tile row + tile column). Bin position ``p = 3 * (eta mod 3) + (phi
+mod 3)`` selects the bank, so each tile puts exactly one bin into each of the
+nine banks of a layer group, and a tile is read from all 18 banks in one cycle.
+
+Each bank is a 256x128 single-port SRAM at address ``128 * half + tile``. The
+two halves hold two events: one is written while the other is read.
+
+The stored word holds the six thresholded energies of its group in bits 95:0
+(layer ``6g + k`` in bits ``16k+15:16k``), the group total (sum of the six
+thresholded energies, 19 bits) in bits 114:96 and zeros above. Thresholds and
+totals are applied on the write side, because writes are not latency-critical
+and the read path is.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 62
+
+   * - Unit
+     - Module
+     - Job
+   * - bin writer
+     - ``bin_writer``
+     - Registers each beat at the west edge, aligns the streams on their tags, checks framing and steers each beat into the tile registers of its three banks. Commits a tile to all 18 banks once both groups have it.
+   * - bank slice (18)
+     - ``bank_slice``
+     - One 256x128 SRAM. Write side: tile register, threshold stage, total stage. Read side: the 115-bit capture register.
+   * - bank scheduler
+     - ``bank_scheduler``
+     - Owns the two halves, pairs bin and track events by tag, starts batches, finds the next touched tile and keeps the batch spacing.
+   * - track store
+     - ``track_store``
+     - 64x64 1R1W memory used as a FIFO of tracks, and the staging register that holds the next batch.
+   * - window and claim unit
+     - ``window_claim``
+     - Holds the lanes' windows, finds the owner of each bin of the tile being read and keeps the 1,152-bit claim map.
+   * - cone lane (LANES)
+     - ``cone_lane``
+     - Two halves, one per layer group. Accumulates the owned energy per layer and the eta- and phi-weighted group totals.
+   * - record writer
+     - ``record_writer``
+     - Copies the lane results out and sends two beats per track through an in-order FIFO on two 128x64 1R1W memories.
+   * - register port
+     - ``reg_port``, ``config_regs``
+     - Request/acknowledge port on ``reg_clk``, and on the core side the window table, thresholds, control and counters.
+
+Bin writer
+~~~~~~~~~~
+
+Each stream beat is registered at the west edge (the edge register) and moved
+on the next edge into the tile registers of the three banks of its tile row.
+A tile is *complete* when both streams have delivered its three beats, and it
+is then committed to all 18 banks together. Within an event a stream may run
+ahead of the other by up to one tile. At an event start both streams wait
+until each shows its first beat, and their tags are compared before either is
+accepted. The writer also needs a free half and no pending configuration
+write to start an event. Framing and alignment follow Interface, section
+"Event tags and pairing". After a core reset each stream discards beats up to
+and including its next last marker.
+
+Track store
+~~~~~~~~~~~
+
+The input stage counts the valid, on-grid tracks of each event and stores at
+most 4 x LANES of them. A word with ``trk_last`` that is not stored as a track
+(because it is invalid, off the grid or in excess) is stored as a *marker*
+word with no track. Stored words keep the track's eta, phi, identifier, tag, a
+valid bit and a last bit. An event boundary is a stored last bit, or a change
+of tag between stored words. After a core reset the input stage discards
+words up to and including the next ``trk_last``.
+
+The fetcher reads stored words, one per edge, into the staging register,
+which holds one batch: up to LANES tracks with the event's tag and a flag
+that says whether the batch ends its event. Each staged track also gets the
+tile rows and tile columns its window box touches, as two small masks, so that
+the scheduler can form its tile set in one cycle.
+
+Window and claim unit
+~~~~~~~~~~~~~~~~~~~~~
+
+At a batch load each lane takes its track's centre and the window mask of the
+track's eta row. For the tile being read, the unit tests each of its nine bins
+against every lane: inside the 5x5 box, mask bit set, lane valid, and bin not
+yet claimed. The first such lane (lowest index, so highest pT) owns the bin,
+and its eta and phi offsets (-2 to 2) go with the owner to the lanes. The bin
+is then marked in the claim map, in the same edge, so a later read of the same
+tile (in a later batch) sees it. The claim map is cleared when an event's first
+batch is loaded. Claims follow the masks, never the energies.
+
+Cone lane
+~~~~~~~~~
+
+Each lane has two halves, one beside each bank row. A half takes the nine
+captured words of its group. For every bin that the lane owns it adds the six
+energies into six layer accumulators, and the group total times the eta and
+phi offsets into two weighted accumulators. The weight is a shift and a sign,
+so no multiplier is needed. The nine inputs of each sum are reduced in a
+carry-save tree over two stages, and the accumulators take the carry-save
+result on the third. The first read of a batch loads the accumulators instead
+of adding to them. A lane without a track owns no bin and sends no record.
+
+Record writer
+~~~~~~~~~~~~~
+
+At the copy-out edge the record writer saturates the lanes' sums, adds the two
+halves' weighted sums and keeps the results with the tracks' identifiers and
+tags. It then sends two beats per valid lane, lane 0 first. Beats pass through
+an in-order FIFO built from the two 128x64 register files (the low and high
+halves of a beat). A beat bypasses the memory only while the memory is empty.
+Memory reads are issued one cycle ahead into a two-entry output stage, so
+stored beats also leave at one per cycle.
+
+Pipeline and schedule
+---------------------
+
+The schedule below is exact. A testbench can predict from the port traffic
+alone every tile read and the deadline of every batch, and it is expected to
+do so. Edges are rising edges of ``core_clk``; a read is *launched* at edge
+``E`` when the scheduler loads its address register at ``E``. The banks sample
+it at ``E + 1``.
+
+Read pipeline, for a read launched at edge ``E``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 55 33
+
+   * - Edge
+     - What is registered
+     - Where
+   * - E + 1
+     - address sampled; owners and offsets of the nine bins found; claim map updated
+     - banks, window and claim unit
+   * - E + 2
+     - stored words captured (SRAM access 218 ps); owners delayed to match
+     - bank slices, window and claim unit
+   * - E + 3
+     - broadcast, owner and weight select, first two compressor levels
+     - lanes
+   * - E + 4
+     - remaining compressor levels, to carry-save form
+     - lanes
+   * - E + 5
+     - accumulators
+     - lanes
+   * - E + 6
+     - results copied out; first beat in the output register
+     - lanes, record writer
+   * - E + 7 + k
+     - beat k transfers (``rec_ready`` high)
+     - east port
+
+Schedule rules:
+
+1. **Tile writes.** A beat accepted at edge ``e`` is in the edge register after
+   ``e``. Tile ``t`` is complete at edge ``C``, the edge at which the later of
+   the two streams' third beats of ``t`` is accepted. All 18 banks sample the
+   write of tile ``t`` at edge ``C + 4``. No read is sampled at that edge.
+2. **Event complete.** A bin event is complete at the edge ``W`` at which its
+   tile 127 is written (rule 1). A bad event is never complete; its half is
+   released when both streams have ended it.
+3. **Track store.** A track word accepted at edge ``e`` and stored is written
+   to the memory at ``e + 1`` and can be read by a fetch read sampled at
+   ``e + 2`` or later.
+4. **Fetch.** The fetcher issues a read at each edge at which the staging is
+   not full and an unread word is present (rule 3), in FIFO order. The word
+   read at ``F`` is examined at ``F + 1``. It ends the batch if it is the
+   LANES-th valid track, or carries a last bit (marker or track). A word whose
+   tag differs from the tag of the batch's event ends the batch *before* it
+   and stays in the memory. The staging is full from edge ``X + 1``, where
+   ``X`` is the read edge of the word that ended the batch. Reads issued after
+   ``X`` are discarded and repeated by the next fetch. The staging empties
+   when its batch is loaded (rule 6), and the next fetch read can be sampled
+   at the following edge.
+5. **Pairing.** The first batch of an event needs the oldest complete bin event
+   and a full staging. If their tags differ at edge ``S``, the older side is
+   dropped at ``S``: a bin event releases its half, and a track event empties
+   the staging and the fetcher skips the words of that track event that are
+   still stored (reading them, one per edge, as in rule 4).
+6. **Batch load** happens at the first edge ``S`` at which all of these held
+   before ``S``: the previous batch has launched its last read (``S >= R + 1``
+   for it); the event is complete (``S >= W + 1``); the staging is full; the
+   tags are equal (first batch of an event); and the record memory has at
+   least 2 x LANES free entries, counting the beats that loaded batches will
+   still write. Lanes 0 to ``n - 1`` take the ``n`` staged tracks in order.
+   The pending tile set is the union of the valid tracks' 5x5 boxes, clipped to
+   the grid (masks are not used here). The claim map is cleared if this is
+   the event's first batch.
+7. **Reads.** At each edge ``E >= S + 1`` with a pending tile, the scheduler
+   launches the lowest-numbered pending tile and removes it from the set,
+   unless the banks sample a write at ``E + 1`` (rule 1), or the tile is the
+   last pending one and ``E < R' + 2 n'``. Here ``R'`` and ``n'`` are the last
+   read and the track count of the most recent earlier batch with tracks.
+   The batch's last read ``R`` is the launch edge of its last tile. A batch
+   without tracks has no pending tile, reads nothing, sends nothing, and has
+   ``R = S + 1``; it does not count as the most recent batch with tracks.
+8. **Event end.** When the batch that ends its event has launched its last
+   read, the event's half is released at ``R + 1`` and ``EVENTS_DONE`` counts
+   it.
+9. **Records.** Lane ``i`` of a batch with ``n`` tracks sends beats ``2i`` and
+   ``2i + 1``. If no beat of an earlier batch is waiting at ``R + 6`` and
+   ``rec_ready`` stays high, beat ``k`` is valid from edge ``R + 6 + k`` and
+   transfers at edge ``R + 7 + k``. Otherwise the beats wait, in order.
+
+Rule 7 keeps the last reads of batches with tracks at least ``2 n'`` edges
+apart, which is the time the previous batch's beats need to leave. The last
+beat of a batch then transfers at ``R + 6 + 2n``, at most ``6 + 2 x LANES`` (22)
+edges after the last read, and the specification's bound is ``8 + 2 x LANES``
+(24). The spacing only ever holds back a batch's last read, so a short batch
+is measured from its real last read and cannot hide a late record.
+
+Throughput
+----------
+
+At LANES = 8, per event:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Cycles
+   * - tile writes, both groups in the same cycle
+     - 128
+   * - tile reads: four batches of at most 9 tiles per window (72 each)
+     - 288 at most
+   * - batch load gaps (one edge per batch, rule 6)
+     - 4
+   * - total, against 648
+     - 420 at most
+   * - if one batch read all 128 tiles
+     - 644
+
+A stream beat per cycle fills an event's 384 beats in 384 cycles. Event ``N``
+is written while event ``N - 1`` is read, and event ``N + 1`` waits (ready low)
+until ``N - 1``'s half is released. The full-load workload offers one event
+every 648 cycles and must be taken at that rate.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instances
+     - Macro
+     - Words x bits
+     - Use
+     - Wrapper
+   * - ``u_bank_g{0,1}_p{0..8}/u_sram`` (18)
+     - fakeram_256x128
+     - 256 x 128
+     - bin store, single port
+     - ``sram_256x128``
+   * - ``u_track_store/u_track_mem``
+     - fakeregfile_64x64
+     - 64 x 64
+     - track FIFO
+     - ``rf_64x64``
+   * - ``u_record_writer/u_record_mem0``, ``u_record_mem1``
+     - fakeregfile_128x64
+     - 128 x 64
+     - record FIFO, low and high halves of a beat
+     - ``rf_128x64``
+
+The register files ship simulation models with other port names than their
+LEF and Liberty views, so the testbench uses our own models in models/. The
+Liberty views are typical only, so timing figures through the macros are
+estimates and carry a 10% derate. The bank SRAM's read data is not defined
+when its chip enable is low, so the capture register loads only after a read.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Mode
+   * - ``core_clk``
+     - ``core_clk``
+     - 0.693 ns
+     - func
+   * - ``reg_clk``
+     - ``reg_clk``
+     - 10 ns
+     - func
+   * - ``shift_clk0`` to ``shift_clk3``
+     - ``scan_clk0`` to ``scan_clk3``
+     - 10 ns, edges at 0, 2.5, 5 and 7.5 ns
+     - shift
+   * - ``capture_clk``
+     - ``scan_clk0``
+     - 10 ns
+     - capture
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks timed
+   * - func
+     - 0 (case)
+     - 0 (case)
+     - ``core_clk``, ``reg_clk``
+   * - shift
+     - 1 (case)
+     - 1 (case)
+     - ``shift_clk0`` to ``shift_clk3``, staggered, with no clock groups between them
+   * - capture
+     - 1 (case)
+     - timed at 50% of ``capture_clk``
+     - ``capture_clk``
+
+Each scan group ``g`` has a clock mux at the root (wrapper ``clock_mux``). In
+functional mode it passes ``core_clk``. In test mode it passes ``scan_clk<g>``
+while ``scan_en`` is high and ``scan_clk0`` while ``scan_en`` is low, so a
+capture pulse comes from one pin for every group and the groups cannot be
+skewed by the tester. The ``reg_clk`` domain has its own mux, which passes
+``scan_clk3`` in shift and ``scan_clk0`` in capture. The tester changes
+``scan_en`` only in a test clock period without a pulse, one period before
+capture and one after, so the mux never switches under a pulse.
+
+Scan groups are contiguous regions with equal flop counts within 2%, and every
+unit instance takes its group's clock. Each group holds eight of the 32
+chains, with chain lengths within 5% of each other. No chain and no clock gate
+crosses groups: a gated region that spans two groups has a gate in each.
+Paths between groups that stay live in shift mode (into macros and clock gate
+enables) are timed with the stagger. Clock gate test enables take ``scan_en``,
+and SRAM enables are forced off while ``scan_en`` is high.
+
+Resets
+------
+
+Both resets are asserted asynchronously at the pins, synchronized in their
+own domain by a two-flop synchronizer and distributed as registered
+synchronous resets, one register per unit. Datapath registers have no reset.
+What each reset does alone is in Interface, section "Resets".
+
+Configuration
+-------------
+
+The window table (24 masks of 25 bits) and the twelve thresholds are loaded
+through the register port. Thresholds are used when a tile is written and
+masks when a batch is loaded, so a write to either waits until no event is
+stored or being written. The bin writer holds the next event's start while
+such a write is pending (Interface, section "Register port").
+
+Register port crossing
+~~~~~~~~~~~~~~~~~~~~~~
+
+The request (``reg_req`` registered on ``reg_clk``) crosses into the core
+through a two-flop synchronizer. The core side captures the held address,
+direction and data when the synchronized request rises, performs the access
+and raises a done flag, which crosses back through a two-flop synchronizer
+and becomes ``reg_ack``. Read data is captured on ``reg_clk`` when the
+synchronized done flag rises, and is held by the handshake until then. A
+synchronized request that falls before the access is done abandons it.
