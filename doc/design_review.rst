@@ -1,0 +1,221 @@
+Design review
+=============
+
+The plan was reviewed in two rounds of reading before any RTL was written.
+Each round was a reading by people with no part in the plan, working from the
+requirements and the plan alone. Concrete cases were worked through it step by
+step, and only faults that could be shown with a failing case were reported.
+Every fix below was taken into the specification before the RTL, and no
+requirement was relaxed.
+
+The first round looked at ordinary operation (O1 to O4), at limits, errors and
+mode changes (L1 to L5) and at budgets (B1 to B5). The second round (S1 to S5)
+read the revised plan. The fix column gives the fix as the specification now
+states it, with the document and section that hold it. The last column names
+the testbench run, sign-off check or flow run that covers the case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 35 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - O1
+     - 19 tracks at eight lanes. The third batch holds three tracks, but 16
+       beats were sent, and lanes 3 to 7 kept their old centres, read tiles
+       and claimed bins.
+     - high
+     - Every lane carries its track's valid bit. A lane without a track reads
+       nothing, claims nothing and sends no record, so a batch of ``n`` tracks
+       sends ``2n`` beats (Plan, "Cone lane" and "Pipeline and schedule",
+       rules 6 and 9).
+     - Testbench run with track counts that are not multiples of LANES
+       (1 and 4 x LANES - 1 included), records checked against the model.
+   * - O2
+     - ``rec_ready`` low for one cycle. Beat 4 went into the record memory
+       while beat 5 bypassed it and left first, and ``rec_last`` marked the
+       wrong beat. The register files read synchronously, so a stored beat
+       could not leave in the cycle it was needed.
+     - high
+     - In-order FIFO. A beat bypasses the memory only while the memory is
+       empty, and memory reads are issued a cycle ahead into a two-entry
+       output stage (Plan, "Record writer").
+     - Testbench run with random ``rec_ready`` stalls, checking beat order
+       and ``rec_last``.
+   * - O3
+     - An address present in cycle 0 is sampled at edge 1, so its data can
+       only be captured at edge 2. Back-to-back reads paired the owners of
+       tile T with the energies of tile T - 1.
+     - medium
+     - Read pipeline counted from the edge that launches the address (Plan,
+       "Pipeline and schedule").
+     - Schedule-predicting testbench, with back-to-back reads of different
+       tiles in every run.
+   * - O4
+     - Sums filled 240 of the 256 record bits. With batch, lane and event
+       fields in the header, 3 bits were left for the event number.
+     - medium
+     - The header holds the track identifier (8 bits) and the event tag
+       (8 bits) (Interface, "Words", shower record).
+     - Testbench checks every header field of every record.
+   * - L1
+     - ``rec_ready`` held low. At eight lanes the 128-beat record memory is
+       full after about two events, and later lane results overwrote stored
+       beats.
+     - high
+     - A batch is loaded only when 2 x LANES entries are free, counting the
+       beats that loaded batches will still write. The stall then holds the
+       bin store halves, ``bin*_ready`` and ``trk_ready`` (Plan, "Pipeline and
+       schedule", rule 6, and Interface, "Event tags and pairing").
+     - Testbench run holding ``rec_ready`` low for more than two event
+       periods, checking that no record is lost or reordered.
+   * - L2
+     - An event with no tracks, or with only off-grid tracks, read no tile.
+       Its half was never freed and both stream readies stayed low. Eta rows
+       24 to 31 indexed past the mask table.
+     - high
+     - A batch without tracks reads nothing and ends at once. A half is
+       released when its event's last batch has launched its last read. An
+       empty event is one track word with valid low and ``trk_last``.
+       Off-grid tracks take no lane and are counted in ``TRK_OFFGRID``
+       (Plan, "Pipeline and schedule", rules 7 and 8, and Interface, "Words"
+       and "Cone sums").
+     - Testbench runs with empty events, events of off-grid tracks only, and
+       single-tile batches.
+   * - L3
+     - Bins and tracks were paired by order alone. A lost ``trk_last`` merged
+       two track events, and every later event was read with the wrong
+       tracks until a reset. A core reset in mid-event did the same.
+     - high
+     - An 8-bit event tag on every input. Bin and track events are paired by
+       tag, and on a mismatch the older side is dropped and counted. A tag
+       change in the track stream ends the track event. After a core reset
+       each input discards up to and including its next last marker
+       (Interface, "Event tags and pairing" and "Resets", and Plan, "Pipeline
+       and schedule", rule 5).
+     - Testbench runs with a missing ``trk_last``, an early ``bin*_last``,
+       mismatched tags and a core reset in mid-event.
+   * - L4
+     - The shared ``scan_en`` could change inside the shift stagger, untimed.
+       Falling at 5 ns, it meets the edge of ``shift_clk2``, so group 2 races
+       and group 3 loads functional data.
+     - medium
+     - ``scan_en`` changes only in a test clock period without pulses, one
+       before capture and one after. Capture mode times ``scan_en`` as an
+       input, and each group's scan pins are budgeted against that group's
+       shift clock (Plan, "Clocks and modes").
+     - Scan shift simulation using this protocol, and sign-off timing in
+       capture mode.
+   * - L5
+     - A threshold write landing between two batches of one event gave that
+       event two configurations.
+     - medium
+     - The first fix (writes complete only while the scheduler is between
+       events) was not enough, see S2. Configuration writes now apply to
+       whole events (Interface, "Register port").
+     - Testbench run with configuration writes during traffic, checking
+       that each event uses one configuration.
+   * - B1
+     - The lane stage did not close at SS. Clock to Q 78 ps, four full-adder
+       levels about 417 ps and setup 22 ps, with fanout and wire on top, left
+       about -100 ps. The bank slice's group total failed at the same edge.
+     - high
+     - One more lane stage. Thresholds and group totals move to the write
+       side and are stored in the word's spare bits. The last beat of a
+       batch transfers at ``R + 6 + 2n``, two cycles inside the bound (Plan,
+       "Grid, tiles and banks" and "Pipeline and schedule").
+     - Setup timing at SS with scan flops, clock gates, OCV and
+       uncertainty, on the placed trial netlist and then at sign-off.
+   * - B2
+     - A 45% output budget leaves no room for a 330 ps clock tree from a
+       south clock pin.
+     - medium
+     - Taken in part. The budgets are not changed, because sign-off counts
+       them from the mean clock arrival at the registers and the insertion
+       delay cancels. A trunk from a south pin would cross 84 um of banks
+       with no buffer, so ``core_clk`` enters at the centre of the east edge
+       and the port registers sit within 30 ps of the mean arrival
+       (Interface, "Ports", and Physical design).
+     - Sign-off clock and constraint checks, and the project's port skew
+       script.
+   * - B3
+     - With the lane halves as horizontal stripes, each layer's operands span
+       the 191 um row. About 2,430 carry-save wires a group cross the centre
+       line, where about 60 um of M4 and M6 give about 2,190 tracks.
+     - high
+     - Each group's lane halves sit side by side as blocks along the row, and
+       the captured words run east-west across them, about 1,035 wires a
+       group (Physical design).
+     - Global-route congestion and overflow on the trial placement and on
+       the first full flow run.
+   * - B4
+     - The stream edge registers (772), window registers (288) and group
+       totals (342) had no clock gate, so at most 91.2% of flops were gated
+       against the 92% target.
+     - medium
+     - Gates added for the stream edge registers, the window registers, the
+       owner pipeline and the record output stage. The gated flops are
+       listed per unit (Physical design).
+     - The project's gated-flop script on the final netlist.
+   * - B5
+     - Scan groups by quadrant could not balance. The west quadrants hold the
+       772 stream registers, so their chains were about 8% longer, and a
+       gate spanning two quadrants could not be clocked by one group mux.
+     - medium
+     - Groups are assigned by unit so that their flop counts agree within
+       2%. No chain and no clock gate crosses groups (Plan, "Clocks and
+       modes").
+     - CI check of group sizes (2%) and chain lengths (5%) on the
+       scan-inserted netlist.
+   * - S1
+     - A core reset while ``bin0`` has finished event N and ``bin1`` is two
+       beats short of it. Each stream then discards up to its own next last
+       marker, so the writer joins N + 2 on ``bin0`` with N + 1 on ``bin1``,
+       and the streams stay one event apart for good.
+     - high
+     - The bin streams are aligned on their tags at every event start. The
+       stream whose event is older discards it, and ``BIN_RESYNC`` counts
+       it (Interface, "Event tags and pairing").
+     - Testbench run with this reset case, checking ``BIN_RESYNC`` and that
+       the following events pair and send correct records.
+   * - S2
+     - A threshold write took effect in the middle of an event. The
+       scheduler is between events while the next event is already being
+       written, so part of that event was thresholded with the old value.
+     - medium
+     - ``MASK`` and ``THRESHOLD`` writes are held until no event is stored or
+       being written, and the bin writer holds the next event's start
+       meanwhile (Interface, "Register port", and Plan, "Configuration").
+     - Testbench run with ``MASK`` and ``THRESHOLD`` writes while events are
+       written and read, checking each event against one configuration.
+   * - S3
+     - Capture hold between scan groups relied on four tester pins switching
+       within picoseconds of each other.
+     - high
+     - In capture every group's clock mux takes ``scan_clk0``, and
+       ``capture_clk`` is defined on ``scan_clk0`` alone (Plan, "Clocks and
+       modes").
+     - Sign-off hold in capture mode at FF, and the scan simulation with
+       capture pulses on ``scan_clk0`` only.
+   * - S4
+     - Short batches could miss the record deadline. This was hidden
+       because the empty search at the end of a batch counted as its last
+       read.
+     - high
+     - The spacing rule holds back only a batch's last real read, and the
+       deadline counts from that read. Only a batch without tracks uses its
+       empty search (Plan, "Pipeline and schedule", rule 7).
+     - Schedule-predicting testbench with back-to-back batches of one and two
+       tracks, checking the deadline of every batch.
+   * - S5
+     - The plan did not say whether a core reset keeps the window table and
+       the thresholds.
+     - medium
+     - A core reset restores their reset values (masks all ones, thresholds
+       zero), and software loads them again (Interface, "Resets").
+     - Testbench run with a core reset alone in mid-traffic and a register
+       read in the first cycle after it ends, checking the reset values and
+       the reload.
