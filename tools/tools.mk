@@ -1,0 +1,18 @@
+# Tool command lines for the Makefile. Each takes its arguments as the Makefile gives them.
+
+# Synthesis: gatesyn runs its script with the output folder, the constraints and the sources
+SYNTHESIS_SCRIPT := tools/synth.tcl
+SYNTHESIS = gatesyn $(SYNTHESIS_SCRIPT)
+
+# Layout: laypnr runs a flow script, with its arguments in the environment
+LAYOUT = laypnr -exit
+
+# The worst late path of each register or port that misses, after placement
+PATH_REPORT_SCRIPT := tools/failing_paths.tcl
+PATH_REPORT = laypnr -exit $(PATH_REPORT_SCRIPT)
+
+# Pictures: laypnr draws none, so OpenROAD's viewer renders the DEF off screen
+PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit -gui -no_init
+
+# Sign-off
+SIGNOFF = signoff run
