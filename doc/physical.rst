@@ -1,0 +1,373 @@
+Physical design
+===============
+
+tianguan-ccc is laid out flat, as one level, in ASAP7. The die stands on its
+long axis, north to south, with the 18 bin-store SRAMs in two rows along the
+north and south edges and the logic in the band between them. Bin streams
+enter on the west edge, records leave on the east edge, and tracks, the
+register port and the test pins come in on the south edge. Signals route on
+M2 to M7 (M1 holds the cells' own pins and rails), and M8 and M9 carry only
+the supply mesh under the bumps.
+
+The figures below come from the current netlist. The floorplan step works
+them out again from the synthesized netlist on every run, so they follow the
+RTL.
+
+Die and core
+------------
+
+The core is sized for 56% utilization of the synthesized cells plus the
+macros, before scan, taps, tie cells and repair buffers. The die keeps an
+aspect of 1.6, and the core is the die less a margin of 2.16 um (eight rows)
+on every side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - synthesized standard cells
+     - 20,828 um2
+   * - macros: 18 x fakeram_256x128, fakeregfile_64x64, 2 x fakeregfile_128x64
+     - 26,077 um2 (18 x 1,404.5 + 234.1 + 2 x 280.9)
+   * - core area, (20,828 + 26,077) / 0.56
+     - 83,759 um2
+   * - die, from (w - 4.32)(1.6 w - 4.32) = core area
+     - 232.308 x 371.790 um
+   * - core
+     - 227.988 x 367.470 um
+   * - utilization after placement, with scan flops, taps and tie cells
+     - 61.3%
+
+Widths are rounded to the 0.054 um site and heights to the 0.27 um row.
+
+Bands
+-----
+
+Each SRAM is 16.72 um wide and 84 um tall, with every pin on one long side:
+read data in the lower 36.6 um, write data above it, then address and
+control. The banks stand upright. Two neighbours face each other across a
+channel, one mirrored (MY) beside one upright (R0), so a row is four pairs
+and a ninth bank that faces a channel of its own. In the north band (group 0)
+the read pins therefore sit at the bottom of each bank, toward the middle of
+the die. The south band (group 1) is the north band mirrored about the x
+axis, so its banks are R180 and MX and their read pins face north. Both rows
+are flush with the west edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - Height
+     - Contents
+   * - north
+     - 84 um and a 2 um halo
+     - u_bank_g0_p0 to u_bank_g0_p8, west to east
+   * - middle
+     - 195.5 um
+     - bank slices, lane halves, scheduler, window and claim unit, bin writer, track store, register port, record writer
+   * - south
+     - 84 um and a 2 um halo
+     - u_bank_g1_p0 to u_bank_g1_p8, west to east
+
+The channel width is what the core leaves beside the nine banks, shared by
+the five channels: (227.99 - 9 x 16.72) / 5 = 15.50 um, or 15.46 um on the
+0.048 um track. The floor is 8 um. A channel serves two banks, 2 x 267 = 534
+pins, which leave on M4 and turn onto the vertical layers. M3, M5 and M7 give
+27.8, 20.8 and 15.6 tracks a micron, so an 8 um channel holds about 510
+vertical tracks and the rest must climb over the banks, which block only M1
+to M4. At 15.46 um there are about 990 tracks, enough for every pin and
+the supply straps. A narrower channel
+would also leave a strip of rows at the end of each bank row, far from
+everything, into which global placement drifts logic; one such strip cost
+about 400 ps on a bank slice's total path in a trial. Channels are blocked
+for placement, and rows in them are dropped, since a row piece under 14 um
+gets no tap.
+
+The track memory sits in the middle of the die just north of the south band,
+beside the track pins. The two record memories stand on the east edge, one
+above and one below its centre, with a 4 um gap between them for core_clk and
+core_rst_n. Every macro is found by its master and its instance path, never
+by a fixed list of places.
+
+Pins
+----
+
+Pins are placed by the layout tool within regions of their edge, on the
+layers of that edge. The stream pins keep to the middle band, because the
+banks block M4 in front of the north and south bands.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Pins
+     - Edge
+     - Span
+     - Layers
+   * - ``bin0_*``
+     - 387
+     - west
+     - die centre to the north band
+     - M4, M6
+   * - ``bin1_*``
+     - 387
+     - west
+     - south band to the die centre
+     - M4, M6
+   * - ``core_clk``, ``core_rst_n``
+     - 2
+     - east
+     - within 2 um of the centre
+     - M4, M6
+   * - ``rec_*``
+     - 131
+     - east
+     - the record memories' span and 10 um beyond
+     - M4, M6
+   * - ``trk_*``
+     - 67
+     - south
+     - centre, 40 um
+     - M5, M7
+   * - ``reg_*``
+     - 81
+     - south
+     - the 40 um east of the track pins
+     - M5, M7
+   * - ``scan_*``, ``test_mode``
+     - 70
+     - south
+     - anywhere on the edge
+     - M5, M7
+
+Port budgets
+------------
+
+Port delays are shares of the clock of their port and count from the mean
+clock arrival at the registers, so the tree's insertion delay cancels. What
+the logic has inside is the period less the outside share and the 25 ps setup
+uncertainty, before the flop's own setup time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Share
+     - Outside (ps)
+     - Inside (ps)
+   * - ``bin*``
+     - core_clk, 693 ps
+     - 40%
+     - 277.2
+     - 390.8
+   * - ``rec_*``
+     - core_clk
+     - 45%
+     - 311.9
+     - 356.2
+   * - ``trk_*``
+     - core_clk
+     - 50%
+     - 346.5
+     - 321.5
+   * - ``reg_*``
+     - reg_clk, 10,000 ps
+     - 50%
+     - 5,000
+     - 4,975
+   * - every port in shift and capture
+     - test clock, 10,000 ps
+     - 50%
+     - 5,000
+     - 4,975
+
+Each port is driven by a BUFx4_ASAP7_75t_R and loaded with 5 fF. The two
+asynchronous resets and the register port crossing are bounded by
+set_max_delay instead, as the constraints note.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use
+     - Width (um)
+     - Pair pitch (um)
+   * - M1, M2
+     - rails along the rows
+     - 0.018
+     - 0.54
+   * - M5
+     - vertical straps over core and macros, which join them from their M4 pins
+     - 0.12
+     - 5.4
+   * - M6
+     - horizontal straps
+     - 0.288
+     - 10.8
+   * - M7
+     - vertical straps
+     - 0.544
+     - 10.8
+   * - M8
+     - horizontal mesh
+     - 1.6
+     - 6.25
+   * - M9
+     - vertical mesh, fed by the bumps
+     - 1.6
+     - 6.25
+
+A pair is one VDD and one VSS strap. Bumps stand on a 50 um grid centred on
+the die, VDD and VSS in a checkerboard: 4 columns by 7 rows, 14 bumps for
+each rail. The M8 and M9 pair pitch divides the bump pitch eight times, and
+the grid puts the middle of one pair under every bump column and row, so a
+16 um bump pad covers three M9 straps of its own net. The power grid step
+writes the feed points, four along each of those straps under every pad, as
+``sources.VDD`` and ``sources.VSS`` for the sign-off configuration's [power]
+table, to ``build/floorplan/power_sources.toml``. They move with the die.
+
+The kit's via arrays break the cut spacing above M6, so M6 to M7 vias have a
+cut pitch of 0.078 um and M8 to M9 vias one of 0.114 um.
+
+The pitches follow from the drop budget. The limit is 2.4% of 0.7 V at the
+workload's power, 16.8 mV. Full load is about 60 mW of standard cells and
+69 mW of macros, so 86 mA of cell current spread over some 44,000 um2 of
+rows, about 1.9 uA/um2, and 2.2 uA/um2 over the whole core with the macros.
+With the kit's wire resistance (M1 and M2 together 27.9 ohm/um at rail width,
+M5 3.9 ohm/um, M6 1.3 ohm/um, M7 0.74 ohm/um at the widths above), a wire fed
+from both ends drops I R L^2 / 8 between feeds, with I and R the current it
+collects and its resistance per micron:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Current per um
+     - Span between feeds
+     - Drop
+   * - M1 and M2 rail
+     - 1.0 uA (0.54 um of rows)
+     - 5.4 um (M5)
+     - 0.1 mV
+   * - M5 strap
+     - 10.3 uA (5.4 um)
+     - 10.8 um (M6)
+     - 0.6 mV
+   * - M6 strap
+     - 20.5 uA (10.8 um)
+     - 10.8 um (M7)
+     - 0.4 mV
+   * - M7 strap
+     - 20.5 uA (10.8 um)
+     - 6.25 um (M8)
+     - 0.1 mV
+
+The top mesh does most of the work. M9 is thin (0.4 ohm a square), and each
+rail has its straps at a quarter of the width (1.6 um in 6.25 um), so it acts
+as a sheet of 1.56 ohm a square in each direction. A bump feeds the 5,000 um2
+around it, about 11 mA. Spreading from a 16 um pad to the 40 um radius of
+that area drops I Rs (ln(b/a) - 1/2) / 2 pi, about 3.0 mV. The whole stack
+then drops about 4.5 mV, a quarter of the limit, which leaves room for the
+denser current under the macros and at the clock root. A solve of an earlier
+placement with the layout tool's grid analysis, at 0.7 V, 200 mW in all (an
+activity of 0.2 on every net, so about half again the planned load) and the
+macro powers above, gave 7 to 10 mV over most of the die. Its peaks, up to
+62 mV, sit at the root clock muxes and clock gates, which drive their whole
+clock nets alone until the tree is built. Sign-off judges the drop after
+routing, on the workload's own power.
+
+Clocks and gating
+-----------------
+
+core_clk enters at the middle of the east edge, between the record memories,
+so its trunk to the root at the middle of the die crosses no bank row. The
+RTL builds the root from clock_mux cells, which give each scan group core_clk
+or its test clock and give the register port reg_clk or a test clock. The
+layout keeps these cells as the RTL chose them. The tree is built
+after placement, so timing here takes the clocks as ideal.
+
+The RTL instantiates 141 clock gates (ICGx2), each with scan_en on its test
+enable, and synthesis keeps every one of them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Gates
+     - Registers behind them
+   * - bank slice (18)
+     - 4 each, 72
+     - tile, threshold, total and capture registers
+   * - cone lane half (16)
+     - 3 each, 48
+     - select, compressor and accumulator stages
+   * - window and claim unit
+     - 11
+     - windows, matches, owners, and the claim map by tile row (8)
+   * - record writer
+     - 4
+     - headers, queue, result copies and output stage
+   * - bin writer
+     - 2
+     - the two streams' edge registers
+   * - track store
+     - 2
+     - input stage and staging slots
+   * - bank scheduler
+     - 1
+     - pending tile set
+   * - configuration registers
+     - 1
+     - window table and thresholds
+
+Scan
+----
+
+After the floorplan every flop with a scan twin becomes that scan flop of the
+same size and threshold: DFFHQNx1 to x3 become SDFHx1 to x3, and DFFLQN would
+become SDFL. ASAP7's scan flops have QN only, like the flops they replace, so
+the swap keeps each register's polarity and name. 31,183 flops are swapped.
+The eight flops of the reset and crossing synchronizers have an asynchronous
+reset, which no scan flop has, and stay plain. SE goes to scan_en, which
+placement buffers into a tree. SI is tied low, one tie cell per flop, until
+the chains are stitched by location after a first global placement.
+
+Placement
+---------
+
+Synthesis builds for 93% of the period, because placement read the deepest
+paths (the bank slices' group totals and the rec_ready path) 50 to 90 ps
+slower than the synthesis estimate did. Global placement is timing driven, at
+a target density of 0.70, while the middle band's cells need 58% of its free
+area. At 0.60 the cells spread to fill the band, and the owner broadcast into
+the lanes and the lanes' accumulate paths spent up to 400 ps of their 693 ps in
+wire and buffers. Design repair then mends slew, capacitance and fanout, and
+detailed placement legalizes. Timing is read at the slow corner (SS, 0.63 V,
+100 C) on placement parasitics, with the SDC's 5% derates, 10% on the macros
+and 25 ps of setup uncertainty.
+
+Global routing of the placement (signals on M2 to M7) ends without overflow.
+Across the die's vertical centre line, where the captured words run east and
+west to the lane halves, the lane rows use 58% of the M4 tracks and 48% of the
+M6 tracks, and at most 82% of M4 in any 20 um strip. The tightest spot is the
+track memory, which blocks M1 to M4 on the centre line, so the group 1 bank
+slices' east-west wires pass it on M6 (70% of that strip's M6 tracks). Its
+worst gcell reaches 121% of what detailed routing can fill, and 0.6% of the
+die is above 100%.
+
+Checks
+------
+
+``make check-floorplan`` holds the floorplan DEF and the placed DEF to this
+page: die aspect within 0.05 of 1.6 and utilization within one point of 56%
+at the floorplan, each bank in its band with the planned orientation, read
+pins toward the middle band and a keep-out over the channel on its pin side,
+the register files upright and the record memories on the east edge, every
+signal pin on its edge and layers, no routing layer above M7 in the settings,
+and after placement every flop with a scan twin swapped and every SE fed from
+scan_en. Scan chains are not checked yet, since they are not stitched.

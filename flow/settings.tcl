@@ -1,0 +1,65 @@
+# Flow settings by stage, in um unless named
+
+# Kit
+set platform $::env(FLOW_HOME)/platforms/asap7
+set site asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_L
+set tie_low_cell TIELOx1_ASAP7_75t_L
+
+# Cells kept out
+# The RVT library only gives the outside driver of the constraints. DFFHQx4 and DFFLQx4 have no
+# scan twin, and the xp sizes crowd pin access, as in the kit's own flow.
+set dont_use_cells {*_ASAP7_75t_R DFFHQx4_* DFFLQx4_* *x1p*_ASAP7* *xp*_ASAP7*}
+
+set lef_files [list \
+  $platform/lef/asap7_tech_1x_201209.lef \
+  $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $platform/lef/fakeram_256x128.lef \
+  $platform/lef/fakeregfile_64x64.lef \
+  $platform/lef/fakeregfile_128x64.lef]
+
+# Views at the slow corner, the macros' last, since the first library sets the units
+set nldm $platform/lib/NLDM
+set liberty_files {}
+foreach vt {LVT SLVT} {
+  lappend liberty_files \
+    $nldm/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
+    $nldm/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz \
+    $nldm/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
+    $nldm/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz \
+    $nldm/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+lappend liberty_files $nldm/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+lappend liberty_files $nldm/fakeram_256x128.lib $nldm/fakeregfile_64x64.lib $nldm/fakeregfile_128x64.lib
+
+# Floorplan
+set utilization 0.56
+set aspect 1.6
+set core_margin 2.16
+set channel_width_min 8.0
+set macro_halo 2.0
+set row_min_width 14.0
+set tap_distance 25.0
+set centre_pin_gap 4.0
+
+# Pins
+set west_east_pin_layers {M4 M6}
+set south_pin_layers {M5 M7}
+
+# Routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# Power grid: width, spacing inside a pair and pitch of the pairs
+set rail_width 0.018
+set strap(M5) {0.12 0.072 5.4}
+set strap(M6) {0.288 0.096 10.8}
+set strap(M7) {0.544 0.128 10.8}
+set strap(M8) {1.6 1.525 6.25}
+set strap(M9) {1.6 1.525 6.25}
+set bump_pitch 50.0
+set bump_pad 16.0
+
+# Placement
+set place_density 0.70

@@ -1,0 +1,32 @@
+// Record FIFO register file, one read and one write port on the same clock
+module rf_128x64 (
+  input  logic        clk,
+  input  logic        scan_en,
+  input  logic        read_enable,
+  input  logic [6:0]  read_address,
+  output logic [63:0] read_data,
+  input  logic        write_enable,
+  input  logic [6:0]  write_address,
+  input  logic [63:0] write_data
+);
+
+  // enables off during scan shift
+  logic read_enable_gated;
+  logic write_enable_gated;
+
+  assign read_enable_gated  = read_enable & ~scan_en;
+  assign write_enable_gated = write_enable & ~scan_en;
+
+  fakeregfile_128x64 u_macro (
+    .rclk      (clk),
+    .wclk      (clk),
+    .ren_in    (read_enable_gated),
+    .wen_in    (write_enable_gated),
+    .raddr_in  (read_address),
+    .waddr_in  (write_address),
+    .wdata_in  (write_data),
+    .wmask_in  ({64{1'b1}}),
+    .rdata_out (read_data)
+  );
+
+endmodule
