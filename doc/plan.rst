@@ -9,7 +9,10 @@ tracks sorted by pT. Each track opens a 5x5-bin window, and the block sends one
 shower record per track with the track's energy in each layer and its
 energy-weighted eta and phi offsets. A bin inside several windows counts only
 for the highest-pT track of the event. The design is one flat level,
-``tianguan_ccc``, with 21 SRAM macros and ``LANES`` cone lanes (8).
+``tianguan_ccc``, with 21 SRAM macros and ``LANES`` cone lanes. LANES is 5,
+the count that comes nearest the planned 85,000 cells at the first synthesis
+(89,058 cells, against 77,423 at four lanes and 123,307 at eight), so a sector
+takes up to 20 tracks per event.
 
 This page is the specification. The ports, words and registers are in
 doc/interface.rst (Interface), the floorplan, power grid and clock tree in
@@ -180,7 +183,9 @@ Schedule rules:
 1. **Tile writes.** A beat accepted at edge ``e`` is in the edge register after
    ``e``. Tile ``t`` is complete at edge ``C``, the edge at which the later of
    the two streams' third beats of ``t`` is accepted. All 18 banks sample the
-   write of tile ``t`` at edge ``C + 4``. No read is sampled at that edge.
+   write of tile ``t`` at edge ``C + 4``. No read is sampled at that edge. A
+   tile is not written if its event is bad by edge ``C``, including an error
+   that arrives in a beat accepted at ``C``.
 2. **Event complete.** A bin event is complete at the edge ``W`` at which its
    tile 127 is written (rule 1). A bad event is never complete; its half is
    released when both streams have ended it.
@@ -198,16 +203,20 @@ Schedule rules:
    when its batch is loaded (rule 6), and the next fetch read can be sampled
    at the following edge.
 5. **Pairing.** The first batch of an event needs the oldest complete bin event
-   and a full staging. If their tags differ at edge ``S``, the older side is
-   dropped at ``S``: a bin event releases its half, and a track event empties
-   the staging and the fetcher skips the words of that track event that are
-   still stored (reading them, one per edge, as in rule 4).
+   and a full staging. A drop happens at the first edge ``S`` at which, before
+   ``S``, the previous batch has launched its last read at least one edge
+   earlier (``S >= R + 2``), the oldest stored bin event is complete, the
+   staging is full with the first batch of a track event, and the two tags
+   differ. The older side is dropped at ``S``: a bin event releases its half,
+   and a track event empties the staging and the fetcher skips the words of
+   that track event that are still stored (reading them, one per edge, as in
+   rule 4; there are none if the staged batch ended its event).
 6. **Batch load** happens at the first edge ``S`` at which all of these held
-   before ``S``: the previous batch has launched its last read (``S >= R + 1``
-   for it); the event is complete (``S >= W + 1``); the staging is full; the
-   tags are equal (first batch of an event); and the record memory has at
-   least 2 x LANES free entries, counting the beats that loaded batches will
-   still write. Lanes 0 to ``n - 1`` take the ``n`` staged tracks in order.
+   before ``S``: the previous batch has launched its last read at least one
+   edge earlier (``S >= R + 2`` for it); the event is complete (``S >= W + 1``); the staging is full; the
+   tags are equal (first batch of an event); and, after the transfer at edge
+   ``S - 1``, at most 128 - 2 x LANES beats of the batches loaded at or before
+   ``S - 1`` are still to transfer at the east port (wherever they wait). Lanes 0 to ``n - 1`` take the ``n`` staged tracks in order.
    The pending tile set is the union of the valid tracks' 5x5 boxes, clipped to
    the grid (masks are not used here). The claim map is cleared if this is
    the event's first batch.
@@ -229,15 +238,15 @@ Schedule rules:
 
 Rule 7 keeps the last reads of batches with tracks at least ``2 n'`` edges
 apart, which is the time the previous batch's beats need to leave. The last
-beat of a batch then transfers at ``R + 6 + 2n``, at most ``6 + 2 x LANES`` (22)
+beat of a batch then transfers at ``R + 6 + 2n``, at most ``6 + 2 x LANES`` (16)
 edges after the last read, and the specification's bound is ``8 + 2 x LANES``
-(24). The spacing only ever holds back a batch's last read, so a short batch
+(18). The spacing only ever holds back a batch's last read, so a short batch
 is measured from its real last read and cannot hide a late record.
 
 Throughput
 ----------
 
-At LANES = 8, per event:
+At LANES = 5, per event:
 
 .. list-table::
    :header-rows: 1
@@ -246,14 +255,19 @@ At LANES = 8, per event:
      - Cycles
    * - tile writes, both groups in the same cycle
      - 128
-   * - tile reads: four batches of at most 9 tiles per window (72 each)
-     - 288 at most
-   * - batch load gaps (one edge per batch, rule 6)
-     - 4
+   * - tile reads: four batches of at most 5 x 9 = 45 tiles
+     - 180 at most
+   * - batch load gaps (two edges per batch, rule 6)
+     - 8
    * - total, against 648
-     - 420 at most
-   * - if one batch read all 128 tiles
-     - 644
+     - 316 at most
+   * - if every batch read all 128 tiles
+     - 648
+
+The reads of one event fit in the 648 cycles even in the worst case, because
+a batch never reads a tile twice. The writes of the next event share the banks
+with these reads, and writes win, so the reads of an event can take up to
+316 + 128 cycles, still inside one period.
 
 A stream beat per cycle fills an event's 384 beats in 384 cycles. Event ``N``
 is written while event ``N - 1`` is read, and event ``N + 1`` waits (ready low)
