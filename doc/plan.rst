@@ -210,7 +210,8 @@ Schedule rules:
    differ. The older side is dropped at ``S``: a bin event releases its half,
    and a track event empties the staging and the fetcher skips the words of
    that track event that are still stored (reading them, one per edge, as in
-   rule 4; there are none if the staged batch ended its event).
+   rule 4; there are none if the staged batch ended its event). No load or
+   drop follows at ``S + 1``.
 6. **Batch load** happens at the first edge ``S`` at which all of these held
    before ``S``: the previous batch has launched its last read at least one
    edge earlier (``S >= R + 2`` for it); the event is complete (``S >= W + 1``); the staging is full; the
