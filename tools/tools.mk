@@ -11,6 +11,10 @@ LAYOUT = laypnr -exit
 PATH_REPORT_SCRIPT := tools/failing_paths.tcl
 PATH_REPORT = laypnr -exit $(PATH_REPORT_SCRIPT)
 
+# Gate-level simulation: poppy compiles a file list and runs it at once, without the cells' specify
+# blocks, and with a time unit for the netlist, which sets none
+GATE_SIMULATION = poppy sim -nospecify --threads 4 --timescale 1ns/1ps
+
 # Pictures: laypnr draws none, so OpenROAD's viewer renders the DEF off screen
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit -gui -no_init
 
