@@ -20,7 +20,7 @@ endif
 CONSTRAINTS := constraints/func.sdc constraints/common.tcl
 SETTINGS := flow/settings.tcl
 
-.PHONY: all synth floorplan place picture check-floorplan early ci
+.PHONY: all synth floorplan place picture check-floorplan early ci scan-sim scan-sim-swapped signoff-function
 
 all: place
 
@@ -58,7 +58,7 @@ floorplan: $(BUILD)/floorplan/$(TOP).odb
 
 # Placement
 $(BUILD)/place/inputs.sha256: STAGE_INPUTS = $(BUILD)/floorplan/$(TOP).odb $(CONSTRAINTS) $(SETTINGS) \
-  flow/place.tcl $(PATH_REPORT_SCRIPT)
+  flow/place.tcl flow/scan_stitch.tcl $(PATH_REPORT_SCRIPT)
 
 $(BUILD)/place/inputs.sha256: | $(BUILD)/floorplan/$(TOP).odb
 
@@ -69,7 +69,7 @@ $(BUILD)/place/$(TOP).odb: $(BUILD)/place/inputs.sha256
 
 $(BUILD)/floorplan/floorplan.def: $(BUILD)/floorplan/$(TOP).odb
 
-$(BUILD)/place/$(TOP).def $(BUILD)/place/$(TOP).v: $(BUILD)/place/$(TOP).odb
+$(BUILD)/place/$(TOP).def $(BUILD)/place/$(TOP).v $(BUILD)/place/scan_chains.txt: $(BUILD)/place/$(TOP).odb
 
 place: $(BUILD)/place/$(TOP).odb
 
@@ -80,15 +80,42 @@ $(BUILD)/place/placement.png: $(BUILD)/place/$(TOP).def $(BUILD)/place/$(TOP).v 
 picture: $(BUILD)/place/placement.png
 
 # Checks
-check-floorplan: $(BUILD)/floorplan/floorplan.def $(BUILD)/place/$(TOP).def
+check-floorplan: $(BUILD)/floorplan/floorplan.def $(BUILD)/place/$(TOP).def $(BUILD)/place/scan_chains.txt
 	DEF=$(BUILD)/floorplan/floorplan.def STAGE=floorplan $(LAYOUT) scripts/check_floorplan.tcl
-	DEF=$(BUILD)/place/$(TOP).def STAGE=place $(LAYOUT) scripts/check_floorplan.tcl
+	DEF=$(BUILD)/place/$(TOP).def STAGE=place CHAINS=$(BUILD)/place/scan_chains.txt $(LAYOUT) scripts/check_floorplan.tcl
+
+# Scan shift simulation through every chain, on the placed netlist unless SCAN_NETLIST names a
+# later one with the same chains
+SCAN_NETLIST := $(BUILD)/place/$(TOP).v
+SCAN_CHAINS := $(BUILD)/place/scan_chains.txt
+
+scan-sim: $(SCAN_NETLIST) $(SCAN_CHAINS)
+	python3 scripts/scan_shift_sim.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --out $(BUILD)/scan
+	$(GATE_SIMULATION) -f $(BUILD)/scan/files.f --top scan_shift_tb +chains=$(SCAN_CHAINS) 2>&1 | tee $(BUILD)/scan/shift.log
+	grep -q '^scan shift: pass' $(BUILD)/scan/shift.log
+
+# The same simulation on a copy with the links into the middle flops of chains 0 and 1 swapped,
+# which must fail on exactly those two chains
+scan-sim-swapped: $(SCAN_NETLIST) $(SCAN_CHAINS)
+	python3 scripts/scan_shift_sim.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --out $(BUILD)/scan/swapped --swap-links
+	if $(GATE_SIMULATION) -f $(BUILD)/scan/swapped/files.f --top scan_shift_tb +chains=$(SCAN_CHAINS) \
+	  > $(BUILD)/scan/swapped/shift.log 2>&1; then exit 1; fi
+	grep -x 'scan shift: fail on chains 0 1' $(BUILD)/scan/swapped/shift.log
 
 early: $(BUILD)/place/$(TOP).def
 	$(SIGNOFF) $(CONFIG) --early $<
 
+# Function checks of the sign-off: the lock, design.json, the testbench and its mutants
+signoff-function:
+	$(SIGNOFF) $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/function
+
+# Continuous integration. Every step runs even after a failure, and the last line counts them.
+CI_STEPS := signoff-function synth place early check-floorplan scan-sim
+
 ci:
-	$(MAKE) synth
-	$(MAKE) place
-	$(MAKE) early
-	$(MAKE) check-floorplan
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  if $(MAKE) $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0

@@ -19,12 +19,12 @@ source constraints/common.tcl
 
 # Tester budgets, each port against the shift clock of the group that its registers belong to
 source /opt/signoff/sdc.tcl
-set group_inputs(0) $test_inputs
-set group_outputs(0) {}
-set group_inputs(1) [concat $bin_inputs [get_ports core_rst_n]]
-set group_outputs(1) $bin_outputs
-set group_inputs(2) [concat $trk_inputs $rec_inputs]
-set group_outputs(2) [concat $trk_outputs $rec_outputs]
+set group_inputs(0) [concat $test_inputs $bin_inputs]
+set group_outputs(0) $bin_outputs
+set group_inputs(1) [concat $trk_inputs $rec_inputs [get_ports core_rst_n]]
+set group_outputs(1) [concat $trk_outputs $rec_outputs]
+set group_inputs(2) {}
+set group_outputs(2) {}
 
 # The register port's root mux passes scan_clk3 in shift
 set group_inputs(3) [concat $reg_inputs [get_ports reg_rst_n]]

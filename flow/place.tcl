@@ -19,6 +19,10 @@ set_dont_touch [get_cells *clock_mux*]
 
 global_placement -timing_driven -density $place_density
 
+# Scan chains by location, then placement again from where the cells stand
+source flow/scan_stitch.tcl
+global_placement -incremental -timing_driven -density $place_density
+
 estimate_parasitics -placement
 repair_design
 detailed_placement

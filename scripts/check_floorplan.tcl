@@ -208,6 +208,189 @@ if {$stage eq "place"} {
   check [expr {$unreached == 0}] "$unreached scan flops whose SE does not reach scan_en through its buffer tree"
 }
 
+# Scan chains against their description
+# Links are traced back through buffers and inverter pairs, and each flop's group through its
+# clock gates and buffers to the root clock muxes.
+proc source_net {net} {
+  set inversions 0
+  for {set depth 0} {$depth < 40} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set master [[[$driver getInst] getMaster] getName]
+    if {[regexp {^(INV|CKINV)} $master]} {
+      incr inversions
+    } elseif {![regexp {^(BUF|HB)} $master]} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  list $net [expr {$inversions % 2}]
+}
+
+proc clock_group {net} {
+  global group_of_net
+  set name [$net getName]
+  if {![info exists group_of_net($name)]} {
+    set group_of_net($name) -1
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match ICG* $master]} {
+        set group_of_net($name) [clock_group [[$inst findITerm CLK] getNet]]
+      } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+        set group_of_net($name) [clock_group [[$inst findITerm A] getNet]]
+      }
+    }
+  }
+  return $group_of_net($name)
+}
+
+if {$stage eq "place"} {
+  set chain_count 32
+  set chains_per_group 8
+  set length_spread_limit 0.05
+  set group_spread_limit 0.02
+
+  foreach {name group} {
+    u_clock_mux_group0.u_mux 0
+    g_group_clock[1].u_clock_mux.u_mux 1
+    g_group_clock[2].u_clock_mux.u_mux 2
+    g_group_clock[3].u_clock_mux.u_mux 3
+    u_clock_mux_reg.u_mux 3
+  } {
+    set root [$block findInst $name]
+    check [expr {$root ne "NULL"}] "root clock mux $name present"
+    if {$root ne "NULL"} {
+      set group_of_net([[[$root findITerm Y] getNet] getName]) $group
+    }
+  }
+
+  # Description
+  set file [open $::env(CHAINS)]
+  set unparsed 0
+  set units {}
+  while {[gets $file line] >= 0} {
+    if {[regexp {^\s*(#|$)} $line]} continue
+    if {[regexp {^(\d+) (\d+) (\S+) (\d)$} $line -> chain position name group]} {
+      lappend members($chain) [list $position $name $group]
+    } elseif {[regexp {^chain (\d+) group (\d) length (\d+) } $line -> chain group length]} {
+      set listed_group($chain) $group
+      set listed_length($chain) $length
+    } elseif {[regexp {^group (\d) flops (\d+)$} $line -> group flops]} {
+      set group_size($group) $flops
+    } elseif {[regexp {^unit (\S+) group (\d) flops (\d+)$} $line -> unit group flops]} {
+      lappend units [list $group $unit $flops]
+    } else {
+      incr unparsed
+      if {$unparsed <= 3} {
+        puts "info: unparsed line in $::env(CHAINS): $line"
+      }
+    }
+  }
+  close $file
+  check [expr {$unparsed == 0}] "$unparsed unparsed lines in the chain description"
+  check [expr {[array size listed_length] == $chain_count && [array size members] == $chain_count}] \
+    "[array size listed_length] chains described, [array size members] listed by flop, of $chain_count"
+
+  # Links, groups and the test_mode gate, chain by chain
+  set test_mode_net [[$block findBTerm test_mode] getNet]
+  set chained 0
+  set broken 0
+  set misgrouped 0
+  set lengths {}
+  foreach chain [lsort -integer [array names listed_length]] {
+    set flops [lsort -integer -index 0 [expr {[info exists members($chain)] ? $members($chain) : {}}]]
+    set length [llength $flops]
+    lappend lengths $length
+    check [expr {$length == $listed_length($chain) && $listed_group($chain) == $chain / $chains_per_group}] \
+      "chain $chain: $length flops listed, length $listed_length($chain), group $listed_group($chain)"
+
+    set expected [[$block findBTerm scan_in\[$chain\]] getNet]
+    set position 0
+    foreach entry $flops {
+      lassign $entry listed_position name group
+      set inst [$block findInst $name]
+      if {$inst eq "NULL" || ![regexp {^SDF[HL]x} [[$inst getMaster] getName]] || $listed_position != [incr position]} {
+        incr broken
+        if {$broken <= 5} {
+          puts "info: chain $chain position $listed_position: $name is no scan flop in the layout or out of order"
+        }
+        set expected NULL
+        continue
+      }
+      incr chained
+      set seen($name) 1
+      lassign [source_net [[$inst findITerm SI] getNet]] net inverted
+      if {$net ne $expected || $inverted} {
+        incr broken
+        if {$broken <= 5} {
+          puts "info: chain $chain position $position: SI of $name does not come from the link before it"
+        }
+      }
+      if {[clock_group [[$inst findITerm CLK] getNet]] != $group || $group != $chain / $chains_per_group} {
+        incr misgrouped
+      }
+      set expected [[$inst findITerm QN] getNet]
+    }
+
+    set gate_ok 0
+    set driver [[[$block findBTerm scan_out\[$chain\]] getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match AND2x* [[[$driver getInst] getMaster] getName]]} {
+      set sources {}
+      foreach pin {A B} {
+        lassign [source_net [[[$driver getInst] findITerm $pin] getNet]] net inverted
+        lappend sources [expr {$inverted ? "inverted" : $net}]
+      }
+      set gate_ok [expr {[lsort $sources] eq [lsort [list $expected $test_mode_net]]}]
+    }
+    if {!$gate_ok} {
+      incr broken
+      puts "info: chain $chain: scan_out is not the AND of the last flop and test_mode"
+    }
+  }
+  check [expr {$broken == 0}] "$broken broken links or scan_out gates in the chains"
+  check [expr {$misgrouped == 0}] "$misgrouped chained flops clocked from another group than their chain's"
+
+  set unchained 0
+  foreach inst [$block getInsts] {
+    if {[regexp {^SDF[HL]x} [[$inst getMaster] getName]] && ![info exists seen([string map {\\ {}} [$inst getName]])]} {
+      incr unchained
+    }
+  }
+  check [expr {$unchained == 0}] "$chained scan flops chained, $unchained left out"
+
+  # Chain lengths and group sizes
+  set shortest [tcl::mathfunc::min {*}$lengths]
+  set longest [tcl::mathfunc::max {*}$lengths]
+  check [expr {$longest - $shortest <= $length_spread_limit * $shortest}] \
+    [format "chain lengths %d to %d flops, spread %.1f%% (limit %.0f%%)" $shortest $longest \
+      [expr {100.0 * ($longest - $shortest) / $shortest}] [expr {100.0 * $length_spread_limit}]]
+
+  set sizes {}
+  for {set group 0} {$group < $chain_count / $chains_per_group} {incr group} {
+    set size 0
+    foreach chain [array names listed_group] {
+      if {$listed_group($chain) == $group} {
+        incr size $listed_length($chain)
+      }
+    }
+    check [expr {[info exists group_size($group)] && $group_size($group) == $size}] "group $group: $size flops in its chains"
+    lappend sizes $size
+  }
+  set smallest [tcl::mathfunc::min {*}$sizes]
+  set largest [tcl::mathfunc::max {*}$sizes]
+  set balanced [expr {$largest - $smallest <= $group_spread_limit * $smallest}]
+  check $balanced [format "group sizes %s flops, spread %.1f%% (limit %.0f%%)" [join $sizes " / "] \
+    [expr {100.0 * ($largest - $smallest) / $smallest}] [expr {100.0 * $group_spread_limit}]]
+  if {!$balanced} {
+    foreach entry [lsort -index 0 -integer $units] {
+      lassign $entry group unit flops
+      puts "info: group $group: $unit $flops flops"
+    }
+  }
+}
+
 if {$failures} {
   error "check_floorplan: $failures checks failed on $::env(DEF)"
 }

@@ -1,0 +1,85 @@
+Runs
+====
+
+One line for each run that decided something. Slack is setup at SS with the
+flow's own parasitics (placement estimates before routing), 25 ps uncertainty
+and 5% derates, scan flops and clock gates in. Overflow is from global routing.
+Records of the deciding runs are beside this file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 12 10 10 10 10 8 12 24
+
+   * - Run
+     - LANES
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - synth-l4
+     - 4
+     - synthesis
+     - -187
+     - 
+     - 
+     - 
+     - 
+     - 12,070
+     - lane count
+   * - synth-l8
+     - 8
+     - synthesis
+     - -217
+     - -56,069
+     - 
+     - 
+     - 
+     - 19,660
+     - lane count
+   * - place-l8
+     - 8
+     - placement
+     - -79.9
+     - -1,485
+     - not run
+     - 0
+     - not run
+     - 20,828
+     - placement timing
+   * - place-l5-a
+     - 5
+     - placement
+     - -73.8
+     - -393.2
+     - not run
+     - 1 edge
+     - not run
+     - 18,355
+     - placement timing
+   * - place-l5-b
+     - 5
+     - placement
+     - -98.8
+     - -1,345.8
+     - not run
+     - 1 edge
+     - not run
+     - 18,355
+     - placement timing
+   * - place-l5-c
+     - 5
+     - placement
+     - -11.7
+     - -22.2
+     - not run
+     - 1 edge
+     - not run
+     - 18,355
+     - placement timing
+
+Cell areas are the synthesized standard cells without macros (26,077 um2 of
+macros come on top). Hold is not judged before the clock tree.
