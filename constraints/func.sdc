@@ -43,6 +43,12 @@ set_input_delay {*}$reg_reference -min 0 $reg_inputs
 set_output_delay {*}$reg_reference -max [expr {0.50 * $reg_period}] $reg_outputs
 set_output_delay {*}$reg_reference -min 0 $reg_outputs
 
+# Scan inputs
+# In functional mode scan_in reaches only the scan muxes, which scan_en holds on their functional
+# input. They get the test ports' budget against core_clk so that every input is constrained.
+set_input_delay {*}$core_reference -max [expr {0.50 * $core_period}] $scan_inputs
+set_input_delay {*}$core_reference -min 0 $scan_inputs
+
 # Register port crossing
 # Requests and done flags cross through two-flop synchronizers while address, data and read data
 # are held by the handshake, so paths between the two clocks are bounded to one core period

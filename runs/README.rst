@@ -81,5 +81,16 @@ Records of the deciding runs are beside this file.
      - 18,355
      - placement timing
 
+   * - place-l5-d
+     - 5
+     - placement, scan stitched
+     - +11.0
+     - 0
+     - not run
+     - 
+     - not run
+     - 18,355
+     - scan groups
+
 Cell areas are the synthesized standard cells without macros (26,077 um2 of
 macros come on top). Hold is not judged before the clock tree.

@@ -34,6 +34,13 @@ sdc = ["constraints/shift.sdc"]
 name = "capture"
 sdc = ["constraints/capture.sdc"]
 
+# Scan inputs in functional mode reach only the scan muxes, which scan_en holds on their
+# functional input; the budget is the test ports' share of the core clock.
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_pct = [0, 50]
+
 # scan is added after synthesis
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
