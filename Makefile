@@ -119,3 +119,96 @@ ci:
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# Own checks
+# The targets that the sign-off does not measure, on the netlists and databases of these stages.
+# POWER_STAGE picks the layout for the idle power and shift drop checks, CLOCK_STAGE the one for
+# the clock check.
+.PHONY: check-xstate check-slvt check-gating check-idle-power check-shift-ir check-clocks
+
+CHECKS := $(BUILD)/checks
+NETLIST_synth := $(BUILD)/synth/$(TOP).v
+NETLIST_placed := $(BUILD)/place/$(TOP).v
+NETLIST_final := $(BUILD)/final/$(TOP).v
+DATABASE_placed := $(BUILD)/place/$(TOP).odb
+DATABASE_final := $(BUILD)/final/$(TOP).odb
+SPEF_placed :=
+SPEF_final := $(BUILD)/final/$(TOP).spef
+POWER_SOURCES := $(BUILD)/floorplan/power_sources.toml
+POWER_STAGE := placed
+CLOCK_STAGE := final
+
+# Control outputs known after reset, in a four-state run from X
+XSTATE_STAGES := synth final
+
+check-xstate: $(addprefix check-xstate-,$(XSTATE_STAGES))
+
+check-xstate-%:
+	python3 scripts/check_sim_files.py --netlist $(NETLIST_$*) --out $(CHECKS)/xstate/$* --bench scripts/check_idle_tb.sv
+	$(GATE_SIMULATION) -f $(CHECKS)/xstate/$*/files.f --top idle_tb +stage=$* 2>&1 | tee $(CHECKS)/xstate/$*/idle.log
+	grep -q '^idle: pass' $(CHECKS)/xstate/$*/idle.log
+
+# SLVT share of the standard cells
+SLVT_STAGES := placed final
+
+check-slvt:
+	python3 scripts/check_slvt.py $(foreach stage,$(SLVT_STAGES),$(stage)=$(NETLIST_$(stage)))
+
+# Flops behind clock gates
+GATING_STAGES := synth final
+
+check-gating:
+	python3 scripts/check_gating.py $(foreach stage,$(GATING_STAGES),$(stage)=$(NETLIST_$(stage)))
+
+# Idle power against full load
+# Full load is the testbench's workload between its first accepted beat and its last record, and
+# idle is our own testbench from 100 ns on, once both resets are released.
+POWER_CHECK = $(CHECKS)/power/$(POWER_STAGE)
+IDLE_FROM_PS := 100000
+
+check-idle-power:
+	python3 scripts/check_sim_files.py --netlist $(NETLIST_$(POWER_STAGE)) --out $(POWER_CHECK)/full \
+	  --bench tb/ccc_model_pkg.sv --bench tb/tianguan_ccc_tb.sv --bench scripts/check_power_window.sv
+	$(GATE_SIMULATION) -f $(POWER_CHECK)/full/files.f --top tianguan_ccc_tb +test=workload 2>&1 | tee $(POWER_CHECK)/full/bench.log
+	window=$$(python3 scripts/check_power_window.py $(POWER_CHECK)/full/bench.log); \
+	read -r start_ps end_ns <<< "$$window"; \
+	$(GATE_SIMULATION) -f $(POWER_CHECK)/full/files.f --top tianguan_ccc_tb --top power_window +test=workload \
+	  +window_end_ns=$$end_ns $(call ACTIVITY,$(POWER_CHECK)/full/nets.saif,tianguan_ccc_tb.dut,$$start_ps) \
+	  2>&1 | tee $(POWER_CHECK)/full/window.log
+	python3 scripts/check_power_window.py --window-run $(POWER_CHECK)/full/window.log
+	python3 scripts/check_activity.py --netlist $(NETLIST_$(POWER_STAGE)) --saif $(POWER_CHECK)/full/nets.saif \
+	  --scope tianguan_ccc_tb/dut --out $(POWER_CHECK)/full/pins.saif
+	python3 scripts/check_sim_files.py --netlist $(NETLIST_$(POWER_STAGE)) --out $(POWER_CHECK)/idle --bench scripts/check_idle_tb.sv
+	$(GATE_SIMULATION) -f $(POWER_CHECK)/idle/files.f --top idle_tb +stage=$(POWER_STAGE) \
+	  $(call ACTIVITY,$(POWER_CHECK)/idle/nets.saif,idle_tb.dut,$(IDLE_FROM_PS)) 2>&1 | tee $(POWER_CHECK)/idle/bench.log
+	grep -q '^idle: pass' $(POWER_CHECK)/idle/bench.log
+	python3 scripts/check_activity.py --netlist $(NETLIST_$(POWER_STAGE)) --saif $(POWER_CHECK)/idle/nets.saif \
+	  --scope idle_tb/dut --out $(POWER_CHECK)/idle/pins.saif
+	DB=$(DATABASE_$(POWER_STAGE)) SPEF=$(SPEF_$(POWER_STAGE)) STAGE=$(POWER_STAGE) OUT=$(POWER_CHECK) \
+	  FULL_SAIF=$(POWER_CHECK)/full/pins.saif FULL_SCOPE=tianguan_ccc_tb/dut \
+	  IDLE_SAIF=$(POWER_CHECK)/idle/pins.saif IDLE_SCOPE=idle_tb/dut \
+	  $(LAYOUT) scripts/check_idle_power.tcl 2>&1 | tee $(POWER_CHECK)/power.log
+
+# Static drop in shift mode, with the activity of the scan shift simulation from the first
+# shift period on
+SHIFT_CHECK = $(CHECKS)/shift/$(POWER_STAGE)
+SHIFT_FROM_PS := 20000
+
+check-shift-ir:
+	python3 scripts/scan_shift_sim.py --netlist $(NETLIST_$(POWER_STAGE)) --chains $(SCAN_CHAINS) --out $(SHIFT_CHECK)
+	$(GATE_SIMULATION) -f $(SHIFT_CHECK)/files.f --top scan_shift_tb +chains=$(SCAN_CHAINS) \
+	  $(call ACTIVITY,$(SHIFT_CHECK)/nets.saif,scan_shift_tb.dut,$(SHIFT_FROM_PS)) 2>&1 | tee $(SHIFT_CHECK)/shift.log
+	grep -q '^scan shift: pass' $(SHIFT_CHECK)/shift.log
+	python3 scripts/check_activity.py --netlist $(NETLIST_$(POWER_STAGE)) --saif $(SHIFT_CHECK)/nets.saif \
+	  --scope scan_shift_tb/dut --out $(SHIFT_CHECK)/pins.saif
+	DB=$(DATABASE_$(POWER_STAGE)) SPEF=$(SPEF_$(POWER_STAGE)) STAGE=$(POWER_STAGE) OUT=$(SHIFT_CHECK) \
+	  SAIF=$(SHIFT_CHECK)/pins.saif SCOPE=scan_shift_tb/dut SOURCES=$(POWER_SOURCES) LIMITS=signoff/$(TOP).limits.toml \
+	  $(LAYOUT) scripts/check_shift_ir.tcl 2>&1 | tee $(SHIFT_CHECK)/ir.log
+
+# Utilization, insertion delay and skew per clock and scan group, at both corners
+check-clocks:
+	mkdir -p $(CHECKS)/clocks
+	DB=$(DATABASE_$(CLOCK_STAGE)) SPEF=$(SPEF_$(CLOCK_STAGE)) STAGE=$(CLOCK_STAGE) CORNER=slow \
+	  $(LAYOUT) scripts/check_clocks.tcl 2>&1 | tee $(CHECKS)/clocks/$(CLOCK_STAGE)_slow.log
+	DB=$(DATABASE_$(CLOCK_STAGE)) SPEF=$(SPEF_$(CLOCK_STAGE)) STAGE=$(CLOCK_STAGE) CORNER=fast \
+	  $(LAYOUT) scripts/check_clocks.tcl 2>&1 | tee $(CHECKS)/clocks/$(CLOCK_STAGE)_fast.log

@@ -1,0 +1,237 @@
+# Utilization, clock insertion delay and skew of a database with its clock tree, per clock and
+# per scan group
+# Reads DB, CORNER (slow or fast) and STAGE from the environment, and SPEF where the
+# database has extracted parasitics
+
+source flow/settings.tcl
+set corner $::env(CORNER)
+set stage $::env(STAGE)
+set_thread_count 4
+
+if {$corner eq "slow"} {
+  set files $liberty_files
+} elseif {$corner eq "fast"} {
+  set files $fast_liberty_files
+} else {
+  puts "clocks: fail, no corner named $corner"
+  exit 1
+}
+foreach file $files {
+  read_liberty $file
+}
+if {![file exists $::env(DB)]} {
+  puts "clocks: fail, no database at $::env(DB)"
+  exit 1
+}
+read_db $::env(DB)
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+  read_spef $::env(SPEF)
+  set parasitics "extracted ($::env(SPEF))"
+} else {
+  estimate_parasitics -placement
+  set parasitics "placement estimates"
+}
+puts "clocks: read $::env(DB) at the $corner corner with $parasitics"
+
+set block [ord::get_db_block]
+set failed 0
+
+# Utilization: cells, taps and macros over the core, fill and decap left out
+set cell_area 0.0
+set tap_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  switch -glob -- [$master getType] {
+    CORE_WELLTAP { set tap_area [expr {$tap_area + $area}] }
+    CORE_SPACER -
+    CORE_ANTENNACELL { }
+    BLOCK* { set macro_area [expr {$macro_area + $area}] }
+    default {
+      if {![string match DECAP* [$master getName]]} {
+        set cell_area [expr {$cell_area + $area}]
+      }
+    }
+  }
+}
+set core [$block getCoreArea]
+set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+if {$core_area <= 0.0} {
+  puts "clocks: fail, no core area in $::env(DB)"
+  exit 1
+}
+set utilization [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]
+puts [format "clocks: utilization %.2f%% (cells %.0f, taps %.0f, macros %.0f um2 over a core of %.0f um2)" \
+  $utilization $cell_area $tap_area $macro_area $core_area]
+puts [format "FIGURE utilization_pct_%s %.2f" $stage $utilization]
+
+# Scan group of a clock net: up through buffers, inverters and clock gates to a root mux
+set root_mux(u_clock_mux_group0.u_mux) 0
+for {set group 1} {$group < 4} {incr group} {
+  set root_mux(g_group_clock\\\[$group\\\].u_clock_mux.u_mux) $group
+}
+set root_mux(u_clock_mux_reg.u_mux) register_port
+set net_group [dict create]
+
+proc group_of {net} {
+  global root_mux net_group
+  set seen {}
+  while {![dict exists $net_group [$net getName]]} {
+    lappend seen [$net getName]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      set group none
+      break
+    }
+    set inst [$driver getInst]
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[info exists root_mux($name)]} {
+      set group $root_mux($name)
+      break
+    }
+    if {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } elseif {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } else {
+      set group "$master $name"
+      break
+    }
+    if {$net eq "NULL" || [$net getName] in $seen} {
+      set group none
+      break
+    }
+  }
+  if {![info exists group]} {
+    set group [dict get $net_group [$net getName]]
+  }
+  foreach name $seen {
+    dict set net_group $name $group
+  }
+  return $group
+}
+
+# The macros' clock pins are tapped ahead of their registers on purpose, so they are left out,
+# found by their LEF class since their timing views do not mark them as macros.
+proc instance_of {pin} {
+  [ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]
+}
+
+proc is_macro_pin {pin} {
+  [[instance_of $pin] getMaster] isBlock
+}
+
+# Registers on port paths
+set port_registers {}
+foreach pin [get_fanout -from [all_inputs -no_clocks] -endpoints_only] {
+  if {[is_macro_pin $pin]} continue
+  foreach clock_pin [get_pins -of_objects [get_cells -of_objects $pin] -filter "is_register_clock"] {
+    dict set port_registers [get_full_name $clock_pin] 1
+  }
+}
+foreach pin [get_fanin -to [all_outputs] -startpoints_only] {
+  if {[get_property $pin is_register_clock] && ![is_macro_pin $pin]} {
+    dict set port_registers [get_full_name $pin] 1
+  }
+}
+
+proc summary {latencies} {
+  set sorted [lsort -real $latencies]
+  set mean [expr {[tcl::mathop::+ {*}$sorted] / double([llength $sorted])}]
+  list [llength $sorted] [lindex $sorted 0] $mean [lindex $sorted end] [expr {[lindex $sorted end] - [lindex $sorted 0]}]
+}
+
+# Insertion delay of each register clock pin, midway between its early and late arrival
+puts "clocks: insertion delay at register clock pins, midway between early and late arrival (ps)"
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set latencies {}
+  set by_group [dict create]
+  set pins {}
+  set macro_pins 0
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set inst [instance_of $pin]
+    if {[[$inst getMaster] isBlock]} {
+      incr macro_pins
+      continue
+    }
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {$early eq "" || $late eq "" || abs($late) > 1e6} {
+      puts "clocks: fail, no clock arrival at [get_full_name $pin]"
+      exit 1
+    }
+    set latency [expr {($early + $late) / 2.0}]
+    lappend latencies $latency
+    lappend pins [get_full_name $pin] $latency
+    set net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
+    dict lappend by_group [group_of $net] $latency
+  }
+  if {![llength $latencies]} {
+    puts "clocks: fail, no registers on $name"
+    exit 1
+  }
+  lassign [summary $latencies] count low mean high skew
+
+  set offsets {}
+  set outside {}
+  foreach {pin latency} $pins {
+    if {[dict exists $port_registers $pin]} {
+      set offset [expr {$latency - $mean}]
+      lappend offsets $offset
+      if {abs($offset) > $port_register_window} {
+        lappend outside [list $offset $pin]
+      }
+    }
+  }
+  puts [format "%-9s %-5s registers %6d  min %6.1f  mean %6.1f  max %6.1f  skew %5.1f  (%d macro clock pins left out)" \
+    $name $corner $count $low $mean $high $skew $macro_pins]
+  puts [format "FIGURE insertion_%s_%s_%s_ps %.1f" $name $corner $stage $mean]
+  puts [format "FIGURE skew_%s_%s_%s_ps %.1f" $name $corner $stage $skew]
+
+  set group_means {}
+  foreach group [lsort [dict keys $by_group]] {
+    lassign [summary [dict get $by_group $group]] count low group_mean high spread
+    lappend group_means $group_mean
+    puts [format "  group %-13s registers %6d  min %6.1f  mean %6.1f  max %6.1f  skew %5.1f" $group $count $low $group_mean $high $spread]
+    if {[string is integer $group]} {
+      puts [format "FIGURE insertion_group%d_%s_%s_ps %.1f" $group $corner $stage $group_mean]
+      puts [format "FIGURE skew_group%d_%s_%s_ps %.1f" $group $corner $stage $spread]
+    } elseif {$group ne "register_port"} {
+      puts "clocks: fail, $count registers of $name reach no root mux ($group)"
+      set failed 1
+    }
+  }
+
+  if {[llength $group_means] > 1} {
+    set apart [expr {[tcl::mathfunc::max {*}$group_means] - [tcl::mathfunc::min {*}$group_means]}]
+    puts [format "  group means %.1f ps apart" $apart]
+    puts [format "FIGURE group_insertion_spread_%s_%s_%s_ps %.1f" $name $corner $stage $apart]
+  }
+
+  if {[llength $offsets]} {
+    set worst [tcl::mathfunc::max {*}[lmap offset $offsets {expr {abs($offset)}}]]
+    puts [format "  port registers %d, %+.1f to %+.1f ps from the mean, limit %.0f" [llength $offsets] \
+      [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $port_register_window]
+    puts [format "FIGURE port_register_offset_%s_%s_%s_ps %.1f" $name $corner $stage $worst]
+    if {$worst > $port_register_window} {
+      set failed 1
+      puts "  [llength $outside] port registers outside the window, the farthest:"
+      foreach entry [lrange [lsort -real -decreasing -index 0 [lmap entry $outside {list [expr {abs([lindex $entry 0])}] {*}$entry}]] 0 4] {
+        puts [format "    %+6.1f  %s" [lindex $entry 1] [lindex $entry 2]]
+      }
+    }
+  }
+}
+
+if {$failed} {
+  puts "clocks: fail"
+  exit 1
+}
+puts "clocks: pass"
