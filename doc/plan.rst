@@ -380,6 +380,73 @@ own domain by a two-flop synchronizer and distributed as registered
 synchronous resets, one register per unit. Datapath registers have no reset.
 What each reset does alone is in Interface, section "Resets".
 
+Clock gating
+------------
+
+Almost every register group sits behind a root clock gate whose enable is a
+register loaded one cycle ahead, usually the valid bit of the stage before:
+the tile, threshold, total and capture registers of each bank slice, the
+select, compress and accumulate stages of each lane half, the window registers
+and the owner pipeline, the claim map by tile row, the stream edge registers
+(enabled by an accepted beat), the staging register, the lane result and
+header registers, the record output stage and the configuration registers.
+Every gate takes ``scan_en`` as its test enable. The macros' own clocks are
+gated by their access enables, so an idle bank draws no clock power.
+
+The table counts flops of the synthesized netlist at five lanes (the project's
+gating check, ``make check-gating``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Flops
+     - Ungated
+     - Behind gates
+   * - cone lane halves (10)
+     - 10,790
+     - 20
+     - 99.8%
+   * - bank slices (18)
+     - 7,002
+     - 72
+     - 99.0%
+   * - record writer
+     - 1,861
+     - 65
+     - 96.5%
+   * - window and claim unit
+     - 1,664
+     - 3
+     - 99.8%
+   * - configuration registers
+     - 998
+     - 206
+     - 79.4%
+   * - bin writer
+     - 694
+     - 100
+     - 85.6%
+   * - track store
+     - 311
+     - 67
+     - 78.5%
+   * - bank scheduler
+     - 187
+     - 59
+     - 68.4%
+   * - register port and reset synchronizers
+     - 79
+     - 79
+     - 0%
+   * - total
+     - 23,586
+     - 671
+     - 97.2%
+
+The ungated flops are control state that must see every edge (stream modes,
+pointers, counters, valid bits and the reset distribution registers).
+
 Configuration
 -------------
 

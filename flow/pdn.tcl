@@ -83,6 +83,7 @@ for {set column 0} {$column < $columns} {incr column} {
 }
 set file [open $out/power_sources.toml w]
 puts $file "# Bump feed points on M9, written by the power grid step for a die of [format %.3f $die_width] x [format %.3f $die_height] um"
+puts $file "\[power\]"
 puts $file "sources.VDD = \[[join $feeds(VDD) {, }]\]"
 puts $file "sources.VSS = \[[join $feeds(VSS) {, }]\]"
 close $file

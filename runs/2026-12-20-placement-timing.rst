@@ -84,3 +84,15 @@ Two endpoints remain, both in bank slices' pair sums (-11.7 and -10.6 ps),
 with 165 to 170 ps of wire from the tile register. The target is met. Global
 routing of place-l5-c shows one gcell edge short of a track, at the track
 memory on the centre line. Hold is not judged before the clock tree.
+
+place-l5-d and place-l5-e
+-------------------------
+
+With the scan chains stitched and the memory clocks gated, the bank slices'
+pair sums came back (-38.6 ps): the six threshold flags, each selecting 16
+bits of the threshold stage, needed 204 ps of buffers. The tile register now
+stores the thresholded energies, so the compare sits on the path from the
+stream edge register and the threshold stage only adds. place-l5-e ends at
++2.4 ps worst slack with no failing endpoint (90,606 cells, 59% utilization
+after placement). Placed slack moves by up to 40 ps between runs of the same
+design with small changes elsewhere, so the margin here is thin.

@@ -92,5 +92,16 @@ Records of the deciding runs are beside this file.
      - 18,355
      - scan groups
 
+   * - place-l5-e
+     - 5
+     - placement, scan stitched
+     - +2.4
+     - 0
+     - not run
+     - 
+     - not run
+     - 17,175
+     - placement timing
+
 Cell areas are the synthesized standard cells without macros (26,077 um2 of
 macros come on top). Hold is not judged before the clock tree.

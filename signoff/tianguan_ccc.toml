@@ -1,5 +1,5 @@
 # tianguan-ccc sign-off: the implementation's part; the limits come from the specification
-include = "signoff/tianguan_ccc.limits.toml"
+include = ["signoff/tianguan_ccc.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 4
 
@@ -70,3 +70,11 @@ reason = "register done flag, two-flop synchronizer into the register port"
 [power]
 mode = "func"
 workload = "test=workload"
+from_ns = "traffic_start_ns"
+to_ns = "traffic_end_ns"
+
+# The bump feed points follow the die, so the power grid step writes them and this copy must
+# equal the one it built.
+[[rebuilt]]
+committed = "signoff/power_sources.toml"
+built = "build/floorplan/power_sources.toml"
