@@ -41,22 +41,22 @@
     },
     {
       "port": "scan_clk0",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     },
     {
       "port": "scan_clk1",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     },
     {
       "port": "scan_clk2",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     },
     {
       "port": "scan_clk3",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     }
   ],
@@ -90,7 +90,9 @@
       "+test=framing",
       "+test=config",
       "+test=core_reset",
-      "+test=reg_reset"
+      "+test=reg_reset",
+      "+test=sweep",
+      "+test=test_clocks"
     ]
   },
   "spec": "doc/plan.rst",

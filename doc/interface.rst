@@ -376,8 +376,9 @@ register. The logic behind each leaves reset at the third edge of its own
 clock after the pin rises. ``bin0_ready``, ``bin1_ready``, ``trk_ready`` and
 ``rec_valid`` fall as soon as ``core_rst_n`` falls, and ``reg_ack`` as soon as
 ``reg_rst_n`` falls, without waiting for a clock edge, so no transfer is taken
-by logic in reset. They rise again at the earliest one edge after the logic
-behind them has left reset (the fourth edge after the pin rises).
+by logic in reset. They rise again no earlier than the fourth edge after the
+pin rises, one edge after the logic behind them has left reset, so the first
+transfer after a reset can happen at the fifth edge.
 
 Core reset alone
    Clears every core-side control register, the counters, the window table

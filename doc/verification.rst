@@ -24,6 +24,14 @@ They react to ``ready`` and never predict it. Energies are random per bin and
 layer. Outside the workload the reserved bits of bin words and the ignored bits
 of track words carry random values, so the design must ignore them.
 
+The bench follows the clock that times each side of the block in each mode
+(Plan, "Clocks and modes"). The core ports are sampled on ``core_clk``, or on
+``scan_clk0`` in test mode. The register port is sampled on ``reg_clk``, on
+``scan_clk0`` in capture and on ``scan_clk3`` in shift. A clock is stopped low
+while ``test_mode`` or ``scan_en`` changes, as the clock muxes need. The scan
+clocks run at 10 ns with rising edges at 0, 2.5, 5 and 7.5 ns, and only in the
+``test_clocks`` run.
+
 Every input sends one marker after each core reset, including the one at
 start-up, because Interface ("Resets") makes every input discard up to its next
 last marker.
@@ -43,41 +51,25 @@ The model takes the port samples of each edge and has three parts.
   and the value of every counter.
 - **Cycle model of the read schedule.** Rules 1 to 9 of "Pipeline and schedule"
   run edge by edge from the accepted beats, the accepted track words and the
-  record transfers. It predicts every batch load ``S``, every tile read and
-  every batch's last read ``R``. The bench then holds each batch's record beats
-  against ``R``.
+  record transfers. It predicts every drop and batch load ``S``, every tile
+  read and every batch's last read ``R``. A batch loads no earlier than
+  ``R + 2`` of the batch before it, no load or drop follows a drop at the next
+  edge, and the record space counts every beat of the batches loaded up to
+  the edge before that has not yet transferred. The bench then holds each
+  batch's record beats against ``R``.
 
 Each ``MASK`` or ``THRESHOLD`` write makes a new configuration version. An event
 may have used any version that was requested before its first beat was
 accepted and is not older than the last one acknowledged by then. Its records
 must all match one version, and never an older one than the event before it.
-A write that a register port reset abandoned is never a candidate.
+A write that was abandoned is never a candidate.
 
-The cycle model stops predicting in four cases that the specification leaves
-open, and picks up again at the next idle point (every record out, nothing
-stored). Records are still checked in full meanwhile.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 45 55
-
-   * - Case
-     - What the specification leaves open
-   * - A batch load while the record memory is within three entries of
-       2 x LANES free
-     - Whether beats in the two-entry output stage count as used entries.
-   * - Tags of bin and track events differ while the previous batch or the
-       record memory would still hold a batch load
-     - At which edge the older side is dropped (rule 5 names ``S``, but not
-       which conditions of rule 6 it waits for).
-   * - A dropped track event whose unread words end on a tag change
-     - Whether the word with the new tag is read once or twice.
-   * - A read meeting the write of a tile completed by the beat that makes
-       an event bad
-     - Whether that tile is written.
-
-Only the stall run reaches one of these (the first case, after ``rec_ready``
-returns with the record memory full).
+The cycle model stops predicting in one case that the specification leaves
+open. When the unread words of a dropped track event end on a tag change
+rather than a last bit, it is not said whether the word with the new tag is
+read once or twice. The model picks up again at the next idle point (every record
+out, nothing stored), and records are still checked in full meanwhile. No run
+reaches this case.
 
 Checks
 ------
@@ -93,13 +85,15 @@ Checks
        ``rec_last`` on the second), in order, none missing and none extra
      - every beat
      - Interface, "Words" and "Cone sums"
-   * - Beat ``k`` of a batch transfers at ``R + 7 + k``, and its last beat
-       within ``8 + 2 x LANES`` of ``R``
-     - every batch whose earlier beats are out by ``R + 6`` and that sees
-       ``rec_ready`` high throughout
+   * - Beat ``k`` of a batch is produced at ``R + 6 + k``. It never transfers
+       before ``R + 7 + k``, and from then on it transfers at the first edge
+       with ``rec_ready`` high once the beat before it has gone
+     - every beat
+     - Plan, rule 9 and "Record writer"
+   * - The last beat within ``8 + 2 x LANES`` of ``R``
+     - every batch that met no ``rec_ready`` low and no delayed batch
      - Plan, rule 9
-   * - No beat before ``R + 7 + k``, and the record's track and tag equal to
-       those of the scheduled batch
+   * - The record's track and tag equal to those of the scheduled batch
      - every beat
      - Plan, rules 6 and 9
    * - ``rec_valid`` and the beat held while ``rec_ready`` is low
@@ -110,18 +104,36 @@ Checks
        than one tile apart
      - every beat
      - Interface, "Event tags and pairing"
-   * - No transfer, ``bin*_ready``, ``trk_ready`` and ``rec_valid`` low, from
-       the second edge after ``core_rst_n`` falls to the third after it rises
+   * - ``bin*_ready``, ``trk_ready`` and ``rec_valid`` low as soon as
+       ``core_rst_n`` falls, at every edge while it is low and at the first
+       four edges after it rises. All three inputs ready at the fifth edge,
+       unless a table write is open
      - every core reset
      - Interface, "Resets"
+   * - ``reg_ack`` low as soon as ``reg_rst_n`` falls and at the first four
+       ``reg_clk`` edges after it rises
+     - every register port reset
+     - Interface, "Resets"
    * - ``reg_ack`` rises only with ``reg_req``, stays high until it falls,
-       holds ``reg_rdata``, stays low in a register port reset and does not
-       rise for a request waiting on a core reset
+       holds ``reg_rdata``, and does not rise for a request waiting on a core
+       reset
      - every access
      - Interface, "Register port" and "Resets"
+   * - ``reg_ack`` seen no earlier than three edges after the first edge at
+       which the port, out of reset, registers ``reg_req``
+     - every access
+     - Plan, "Register port crossing"
+   * - ``reg_ack`` and ``reg_rdata`` change only at a rising edge of the
+       register port's clock in the current mode, or when ``reg_rst_n`` falls
+     - every change, in every run and mode
+     - Plan, "Clocks and modes"
    * - Reads and ``CONTROL`` writes acknowledged within 8 ``reg_clk`` periods
-     - every such access
+     - every such access in functional mode
      - Interface, "Register port"
+   * - A configuration write held by a stored event and abandoned never takes
+       effect
+     - ``reg_reset``
+     - Interface, "Resets"
    * - Counters equal to the model
      - end of every run, and after a clear
      - Interface, "Register map"
@@ -130,10 +142,10 @@ Checks
      - Interface, "Register map"
    * - ``INFO`` gives 4 to 9 lanes and ignores writes, unused addresses read 0,
        read-back of ``MASK`` and ``THRESHOLD``
-     - ``config``, reset runs
+     - ``config``, ``test_clocks``, reset runs
      - Interface, "Register map"
    * - ``scan_out`` low
-     - every edge
+     - every edge in functional mode
      - Interface, "Ports"
 
 Runs
@@ -167,9 +179,9 @@ Runs
        tracks only, single-tile batches at both corners, a full batch followed
        by eight tracks on one centre touching four tiles, batches of one and
        two tracks right after full ones, tracks that arrive after their bins
-       are complete, 4 x LANES + 3 tracks, a marker on an invalid word, saturating layer and weighted sums on one-sided masks,
-       and energies one below, at and one above the thresholds. Tags wrap
-       from 255 to 0.
+       are complete, 4 x LANES + 3 tracks, a marker on an invalid word,
+       saturating layer and weighted sums on one-sided masks, and energies
+       one below, at and one above the thresholds. Tags wrap from 255 to 0.
      - O1, O4, L2, S4
    * - ``test=stall``
      - Seven full events at 648 cycles with ``rec_ready`` held low for three
@@ -179,8 +191,8 @@ Runs
    * - ``test=framing``
      - A missing ``trk_last`` on tracks that arrive after their bins are
        complete, an early ``bin0_last`` (at beat 200), a bin
-       event without tracks, a track event without bins (12 tracks, so some
-       are skipped unread), and ``bin0`` one event ahead of ``bin1``.
+       event without tracks, a track event without bins (LANES + 4 tracks, so
+       some are skipped unread), and ``bin0`` one event ahead of ``bin1``.
      - L3
    * - ``test=config``
      - Nine events at 648 cycles. ``THRESHOLD`` writes while an event is being
@@ -197,10 +209,28 @@ Runs
      - L3, S1, S5
    * - ``test=reg_reset``
      - A register port reset in mid-traffic and a read in the first
-       ``reg_clk`` period after it. Then a ``THRESHOLD`` write held by a
-       stored event and abandoned by a register port reset, and the same
-       write again on an empty block.
+       ``reg_clk`` period after it. Then, with an event stored and waiting
+       for its tracks, a ``THRESHOLD`` write abandoned by the fall of
+       ``reg_req``, and a ``MASK[9]`` write abandoned by a register port reset
+       that comes with the fall of ``reg_req``. Half the tracks of that event
+       and of the two after it sit on row 9. Last, the threshold write again
+       on an empty block.
      - L5
+   * - ``test=sweep``
+     - Twelve events of ``4 x LANES`` tracks with random masks. Lane ``l`` of
+       batch ``b`` sits at eta row ``(b + 5l) mod 24`` and phi column
+       ``(b + 10l) mod 48``, so over the 48 batches every lane takes every
+       row and every column of the grid.
+     - O1
+   * - ``test=test_clocks``
+     - Capture configuration (``test_mode`` 1, ``scan_en`` 0, every group and
+       the register port on ``scan_clk0``): a configuration loaded and read
+       back, and two events with ``rec_ready`` high in 80% of the cycles.
+       Then shift (``scan_en`` 1) with a register read on ``scan_clk3``, of
+       which only the clocking is judged, because the port's flops shift with
+       the chains in the netlist. Then functional mode again through both
+       resets and one more event.
+     - S3
 
 Back-to-back reads of different tiles (O3) and the header fields (O4) are
 checked in every run.
@@ -213,89 +243,110 @@ Results
 
    * - Run
      - Result
-     - Core cycles
+     - Edges
      - Events paired
      - Records
-     - Batches timed exactly
+     - Batches unhindered
      - Wall time (s)
    * - workload
      - pass
-     - 13,615
+     - 13,499
      - 10
-     - 320
+     - 200
      - 40 of 40
-     - 0.2
+     - 0.24
    * - random, seed 1
      - pass
-     - 17,771
+     - 17,814
      - 20
-     - 357
-     - 0 of 51
-     - 0.2
+     - 205
+     - 0 of 47
+     - 0.33
    * - random, seed 2
      - pass
-     - 20,758
+     - 20,671
      - 20
-     - 325
-     - 2 of 47
-     - 0.3
+     - 213
+     - 1 of 49
+     - 0.34
    * - directed
      - pass
-     - 13,831
+     - 13,773
      - 17
-     - 184
+     - 121
      - 30 of 30
-     - 0.2
+     - 0.27
    * - stall
      - pass
-     - 9,646
+     - 9,488
      - 12
-     - 356
-     - 4 of 31
-     - 0.2
+     - 205
+     - 16 of 44
+     - 0.11
    * - framing
      - pass
-     - 5,996
+     - 5,952
      - 6
-     - 35
-     - 7 of 7
-     - 0.1
+     - 29
+     - 8 of 8
+     - 0.10
    * - config
      - pass
-     - 18,622
+     - 18,608
      - 11
-     - 124
+     - 91
      - 20 of 20
-     - 0.2
+     - 0.26
    * - core_reset
      - pass
-     - 26,068
+     - 25,967
      - 8
-     - 167
+     - 104
      - 21 of 21
-     - 0.2
+     - 0.39
    * - reg_reset
      - pass
-     - 13,470
+     - 14,019
      - 8
-     - 99
-     - 13 of 13
-     - 0.2
+     - 69
+     - 15 of 15
+     - 0.21
+   * - sweep
+     - pass
+     - 11,825
+     - 12
+     - 240
+     - 48 of 48
+     - 0.22
+   * - test_clocks
+     - pass
+     - 5,687
+     - 3
+     - 29
+     - 1 of 8
+     - 0.27
 
-The nine runs take about 2 s together in the sign-off bench's two-state
-simulator, and they also pass in the four-state simulator, where the random
-streams differ. Batches that are not timed exactly met ``rec_ready`` low in
-their window, or followed a batch that did. Their beats are still checked for
-order, content and the earliest edge. The register reads took at most four
-``reg_clk`` periods, and seven for the read that waited for the register port
-to leave reset. The threshold writes issued while events ran waited up to 29
-periods.
+The eleven runs take about 2.7 s together in the sign-off bench's two-state
+simulator, and they also pass in the four-state simulator, where the
+random streams differ. Edges are those of ``core_clk``, and of ``scan_clk0``
+while ``test_clocks`` is in test mode. A batch is unhindered when its beats met
+no ``rec_ready`` low and no beat of an earlier batch. Every beat of every batch
+is still timed exactly from ``R`` and the ``rec_ready`` pattern. The register
+reads took at most four ``reg_clk`` periods, and seven for the read that
+waited for the register port to leave reset. The threshold writes issued while
+events ran waited up to 29 periods. The ``test_clocks``, ``reg_reset``,
+``core_reset`` and ``workload`` runs also pass on the placed netlist with its
+scan chains stitched, in the four-state simulator with the kit's cell models,
+and ``test_clocks`` there from three random start states as well.
 
 The checks were seen to fail. With the model broken in one rule at a time
 (tile writes, the spacing of last reads, the load edge, the fetch edge, the
 staging edge after a last bit and after a tag change, the event complete
 edge, the threshold compare, the claim map and the sign of the eta weight),
-at least one run failed for each of the ten variants.
+at least one run failed for each of the ten variants. The model's earlier
+load edge (``R + 1``) failed the workload run by one edge on every batch. The
+new checks were each seen to fail on a copy of the RTL with one fault, as the
+next section lists.
 
 .. list-table:: Figures of the workload run
    :header-rows: 1
@@ -307,20 +358,94 @@ at least one run failed for each of the ten variants.
      - 648.00
      - at most 648
    * - ``batch_latency``
-     - 22
-     - at most 8 + 2 x ``lanes`` (24)
+     - 16
+     - at most 8 + 2 x ``lanes`` (18)
    * - ``lanes``
-     - 8
+     - 5
      - 4 to 9
    * - ``tracks_per_event``
-     - 32
-     - at least 4 x ``lanes`` (32)
+     - 20
+     - at least 4 x ``lanes`` (20)
    * - ``traffic_start_ns``
      - 3980.6
      - first accepted beat (start of the busy window)
    * - ``traffic_end_ns``
-     - 8508.0
+     - 8431.0
      - last record (end of the busy window)
+
+Coverage and mutants
+--------------------
+
+Sign-off measures line and branch coverage over all runs, and injects faults
+into the RTL one at a time (a bit of an operator, condition, constant or
+register inverted or stuck, or a lost reset), drawn over all modules and
+again over control logic. A fault is caught when some run fails. The figures
+after the change are those of the eleven runs above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measure
+     - Bar
+     - Before
+     - After
+   * - Lines covered
+     - 90%
+     - 100% (748 of 748)
+     - 100% (748 of 748)
+   * - Branches covered
+     - 90%
+     - 100% (230 of 230)
+     - 100% (230 of 230)
+   * - Faults caught, all modules
+     - 26 of 30
+     - 24 of 30
+     - 28 of 30
+   * - Faults caught, control logic
+     - 14 of 20
+     - 18 of 20
+     - 19 of 20
+
+Nothing is left uncovered, so no code is excluded. The RTL changed between
+the two draws, so two of the faults below are no longer drawn. Each fault that
+the earlier runs missed was also put into a copy of the RTL and run through
+all eleven runs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Fault
+     - Outcome
+   * - Register port reset lost (``reg_port`` never resets)
+     - Caught in ``reg_reset`` and ``test_clocks``. A request raised right
+       after the reset pin rises is registered three edges early, so
+       ``reg_ack`` is seen two edges after the first edge at which the port
+       may register it.
+   * - Core reset synchronizer's first stage stuck at 1
+     - Caught in every run. The handshake outputs rise at the third edge
+       after the pin rises, one early.
+   * - Lane 4's phi column compare with one bit stuck
+     - Caught in every run but ``framing``, and in ``sweep`` by design.
+   * - Record writer's stage write stuck at 0
+     - Caught in both ``random`` runs, ``stall`` and ``test_clocks``, by the
+       record contents. With the stage bypassed instead, the beats leave a
+       bubble after a stall, which the FIFO timing check catches in the same
+       runs.
+   * - Register port's test clock input inverted
+     - Caught in ``test_clocks``. ``reg_ack`` changes 5 ns after the rising
+       edge of ``scan_clk3`` in shift.
+   * - A clock gate's test enable inverted
+     - Not observable by function. The gate then passes every clock edge,
+       which costs power but changes no value.
+   * - The core request synchronizer's first stage without reset
+     - Not observable at the pins. A request held through a core reset
+       reaches the core one core edge early, which the asynchronous crossing
+       back to ``reg_clk`` hides.
+   * - A bank slice's ``threshold_valid`` without reset
+     - Not observable. The next stage, ``write_valid``, is reset, and the
+       slice reset lasts at least two edges, so a stale ``threshold_valid``
+       never reaches the SRAM.
 
 Readings of the specification
 -----------------------------
@@ -328,12 +453,16 @@ Readings of the specification
 Where Interface allows more than one reading, the bench takes the one below.
 The RTL agrees with each.
 
-- A core reset is asserted asynchronously at the pin but distributed by a
-  register, and Interface does not say at which edge the ports go quiet. The
-  RTL still shows ``trk_ready`` and ``bin*_ready`` high at the first edge after
-  the one where the pin is first seen low, so the bench judges the ports from
-  the second edge on. Anything accepted at the first two edges is lost with
-  the reset. The same holds for ``reg_ack`` and ``reg_rst_n``.
+- Interface ("Resets") says the handshake outputs rise again at the fourth
+  edge after the pin rises. The bench reads this as the edge at which they
+  rise, so they are first seen high, and the first transfer is taken, at the
+  fifth edge. An input that discards after a core reset is never held back,
+  so the bench expects its ``ready`` at exactly that edge. The same holds for
+  ``reg_ack``, which can first be seen high at the fifth ``reg_clk`` edge.
+- The record FIFO holds a produced beat back only while ``rec_ready`` is
+  low, because stored beats leave at one per cycle (Plan, "Record writer").
+  Rule 9 gives the unhindered case, and the bench applies the same timing
+  after every stall.
 - The reset at power-on is a core reset like any other, so the inputs discard
   up to their first marker.
 - An early ``bin*_last`` ends its own stream's discard. The other stream
@@ -341,17 +470,18 @@ The RTL agrees with each.
 - ``TRK_EXCESS`` counts valid on-grid tracks beyond the first 4 x LANES.
   The tests never mix off-grid tracks into an event with excess tracks, so the
   other reading is not exercised.
+- ``reg_rdata`` has no reset value in Interface, so the bench reads it only
+  while ``reg_ack`` is high.
 
 Not checked
 -----------
 
 - Counter saturation at 65535, and a ``CONTROL`` clear in the same edge as an
   increment.
-- The exact load edge of a batch that waits for the last free record
-  entries (see above).
 - A tag change inside a bin event, and beat 384 without its marker.
 - Tags that differ by exactly 128, which are neither older nor newer.
+- The skip of a dropped track event that ends on a tag change (see above).
 - Lane counts other than the default in sign-off, since the bench never
-  overrides the parameter. A copy of the bench that instantiated 5 and 9 lanes
-  passed the workload, directed, random, stall and framing runs.
-- Test mode and scan, which the scan shift simulation covers.
+  overrides the parameter.
+- The scan chains themselves, which the scan shift simulation covers. In
+  shift the bench judges only when ``reg_ack`` and ``reg_rdata`` change.
