@@ -32,7 +32,7 @@ the testbench run, sign-off check or flow run that covers the case.
        nothing, claims nothing and sends no record, so a batch of ``n`` tracks
        sends ``2n`` beats (Plan, "Cone lane" and "Pipeline and schedule",
        rules 6 and 9).
-     - Testbench run with track counts that are not multiples of LANES
+     - Testbench runs ``test=random``, ``test=directed`` and ``test=sweep``, with track counts that are not multiples of LANES
        (1 and 4 x LANES - 1 included), records checked against the model.
    * - O2
      - ``rec_ready`` low for one cycle. Beat 4 went into the record memory
@@ -43,7 +43,7 @@ the testbench run, sign-off check or flow run that covers the case.
      - In-order FIFO. A beat bypasses the memory only while the memory is
        empty, and memory reads are issued a cycle ahead into a two-entry
        output stage (Plan, "Record writer").
-     - Testbench run with random ``rec_ready`` stalls, checking beat order
+     - Testbench runs ``test=random`` and ``test=stall``, with random ``rec_ready`` stalls, checking beat order
        and ``rec_last``.
    * - O3
      - An address present in cycle 0 is sampled at edge 1, so its data can
@@ -60,7 +60,7 @@ the testbench run, sign-off check or flow run that covers the case.
      - medium
      - The header holds the track identifier (8 bits) and the event tag
        (8 bits) (Interface, "Words", shower record).
-     - Testbench checks every header field of every record.
+     - Every testbench run checks every header field of every record.
    * - L1
      - ``rec_ready`` held low. At eight lanes the 128-beat record memory is
        full after about two events, and later lane results overwrote stored
@@ -70,7 +70,7 @@ the testbench run, sign-off check or flow run that covers the case.
        beats that loaded batches will still write. The stall then holds the
        bin store halves, ``bin*_ready`` and ``trk_ready`` (Plan, "Pipeline and
        schedule", rule 6, and Interface, "Event tags and pairing").
-     - Testbench run holding ``rec_ready`` low for more than two event
+     - Testbench run ``test=stall``, holding ``rec_ready`` low for more than two event
        periods, checking that no record is lost or reordered.
    * - L2
      - An event with no tracks, or with only off-grid tracks, read no tile.
@@ -83,7 +83,7 @@ the testbench run, sign-off check or flow run that covers the case.
        Off-grid tracks take no lane and are counted in ``TRK_OFFGRID``
        (Plan, "Pipeline and schedule", rules 7 and 8, and Interface, "Words"
        and "Cone sums").
-     - Testbench runs with empty events, events of off-grid tracks only, and
+     - Testbench run ``test=directed``, with empty events, events of off-grid tracks only, and
        single-tile batches.
    * - L3
      - Bins and tracks were paired by order alone. A lost ``trk_last`` merged
@@ -96,7 +96,7 @@ the testbench run, sign-off check or flow run that covers the case.
        each input discards up to and including its next last marker
        (Interface, "Event tags and pairing" and "Resets", and Plan, "Pipeline
        and schedule", rule 5).
-     - Testbench runs with a missing ``trk_last``, an early ``bin*_last``,
+     - Testbench runs ``test=framing`` and ``test=core_reset``, with a missing ``trk_last``, an early ``bin*_last``,
        mismatched tags and a core reset in mid-event.
    * - L4
      - The shared ``scan_en`` could change inside the shift stagger, untimed.
@@ -107,8 +107,8 @@ the testbench run, sign-off check or flow run that covers the case.
        before capture and one after. Capture mode times ``scan_en`` as an
        input, and each group's scan pins are budgeted against that group's
        shift clock (Plan, "Clocks and modes").
-     - Scan shift simulation using this protocol, and sign-off timing in
-       capture mode.
+     - Scan shift simulation (``make scan-sim``) using this protocol, and
+       sign-off timing in capture mode (not yet run on a routed design).
    * - L5
      - A threshold write landing between two batches of one event gave that
        event two configurations.
@@ -116,7 +116,7 @@ the testbench run, sign-off check or flow run that covers the case.
      - The first fix (writes complete only while the scheduler is between
        events) was not enough, see S2. Configuration writes now apply to
        whole events (Interface, "Register port").
-     - Testbench run with configuration writes during traffic, checking
+     - Testbench runs ``test=config`` and ``test=reg_reset``, with configuration writes during traffic, checking
        that each event uses one configuration.
    * - B1
      - The lane stage did not close at SS. Clock to Q 78 ps, four full-adder
@@ -179,7 +179,7 @@ the testbench run, sign-off check or flow run that covers the case.
      - The bin streams are aligned on their tags at every event start. The
        stream whose event is older discards it, and ``BIN_RESYNC`` counts
        it (Interface, "Event tags and pairing").
-     - Testbench run with this reset case, checking ``BIN_RESYNC`` and that
+     - Testbench run ``test=core_reset`` with this reset case, checking ``BIN_RESYNC`` and that
        the following events pair and send correct records.
    * - S2
      - A threshold write took effect in the middle of an event. The
@@ -189,7 +189,7 @@ the testbench run, sign-off check or flow run that covers the case.
      - ``MASK`` and ``THRESHOLD`` writes are held until no event is stored or
        being written, and the bin writer holds the next event's start
        meanwhile (Interface, "Register port", and Plan, "Configuration").
-     - Testbench run with ``MASK`` and ``THRESHOLD`` writes while events are
+     - Testbench run ``test=config`` with ``MASK`` and ``THRESHOLD`` writes while events are
        written and read, checking each event against one configuration.
    * - S3
      - Capture hold between scan groups relied on four tester pins switching
@@ -198,8 +198,9 @@ the testbench run, sign-off check or flow run that covers the case.
      - In capture every group's clock mux takes ``scan_clk0``, and
        ``capture_clk`` is defined on ``scan_clk0`` alone (Plan, "Clocks and
        modes").
-     - Sign-off hold in capture mode at FF, and the scan simulation with
-       capture pulses on ``scan_clk0`` only.
+     - Testbench run ``test=test_clocks`` (the design clocked from
+       ``scan_clk0`` in the capture configuration) and sign-off hold in
+       capture mode at FF (not yet run on a routed design).
    * - S4
      - Short batches could miss the record deadline. This was hidden
        because the empty search at the end of a batch counted as its last
@@ -208,14 +209,16 @@ the testbench run, sign-off check or flow run that covers the case.
      - The spacing rule holds back only a batch's last real read, and the
        deadline counts from that read. Only a batch without tracks uses its
        empty search (Plan, "Pipeline and schedule", rule 7).
-     - Schedule-predicting testbench with back-to-back batches of one and two
-       tracks, checking the deadline of every batch.
+     - Testbench run ``test=directed`` (a full batch, then eight tracks on one
+       centre touching four tiles, and batches of one and two tracks right
+       after full ones), with the last read predicted from the port traffic
+       and the deadline checked for every batch.
    * - S5
      - The plan did not say whether a core reset keeps the window table and
        the thresholds.
      - medium
      - A core reset restores their reset values (masks all ones, thresholds
        zero), and software loads them again (Interface, "Resets").
-     - Testbench run with a core reset alone in mid-traffic and a register
+     - Testbench run ``test=core_reset`` with a core reset alone in mid-traffic and a register
        read in the first cycle after it ends, checking the reset values and
        the reload.
