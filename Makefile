@@ -20,7 +20,8 @@ endif
 CONSTRAINTS := constraints/func.sdc constraints/common.tcl
 SETTINGS := flow/settings.tcl
 
-.PHONY: all synth floorplan place picture check-floorplan early ci scan-sim scan-sim-swapped signoff-function
+.PHONY: all synth floorplan place picture check-floorplan early ci scan-sim scan-sim-swapped signoff-function \
+  cts route final gds eco views check-route
 
 all: place
 
@@ -79,10 +80,104 @@ $(BUILD)/place/placement.png: $(BUILD)/place/$(TOP).def $(BUILD)/place/$(TOP).v 
 
 picture: $(BUILD)/place/placement.png
 
+# Clock tree
+$(BUILD)/cts/inputs.sha256: STAGE_INPUTS = $(BUILD)/place/$(TOP).odb $(CONSTRAINTS) $(SETTINGS) flow/cts.tcl
+
+$(BUILD)/cts/inputs.sha256: | $(BUILD)/place/$(TOP).odb
+
+$(BUILD)/cts/$(TOP).odb: $(BUILD)/cts/inputs.sha256
+	IN=$(BUILD)/place/$(TOP).odb SDC=constraints/func.sdc OUT=$(@D) \
+	  $(LAYOUT) flow/cts.tcl 2>&1 | tee $(@D)/cts.log
+
+cts: $(BUILD)/cts/$(TOP).odb
+
+# Routing
+$(BUILD)/route/inputs.sha256: STAGE_INPUTS = $(BUILD)/cts/$(TOP).odb $(CONSTRAINTS) $(SETTINGS) flow/route.tcl
+
+$(BUILD)/route/inputs.sha256: | $(BUILD)/cts/$(TOP).odb
+
+$(BUILD)/route/$(TOP).odb: $(BUILD)/route/inputs.sha256
+	IN=$(BUILD)/cts/$(TOP).odb SDC=constraints/func.sdc OUT=$(@D) \
+	  $(LAYOUT) flow/route.tcl 2>&1 | tee $(@D)/route.log
+
+$(BUILD)/route/drc.rpt: $(BUILD)/route/$(TOP).odb
+
+route: $(BUILD)/route/$(TOP).odb
+
+# Fill, final netlist, parasitics and timing
+$(BUILD)/final/inputs.sha256: STAGE_INPUTS = $(BUILD)/route/$(TOP).odb $(CONSTRAINTS) $(SETTINGS) flow/final.tcl
+
+$(BUILD)/final/inputs.sha256: | $(BUILD)/route/$(TOP).odb
+
+$(BUILD)/final/$(TOP).odb: $(BUILD)/final/inputs.sha256
+	IN=$(BUILD)/route/$(TOP).odb SDC=constraints/func.sdc OUT=$(@D) \
+	  $(LAYOUT) flow/final.tcl 2>&1 | tee $(@D)/final.log
+
+$(BUILD)/final/$(TOP).def $(BUILD)/final/$(TOP).v $(BUILD)/final/$(TOP).spef: $(BUILD)/final/$(TOP).odb
+
+final: $(BUILD)/final/$(TOP).odb
+
+# GDS, for the final layout and the ECO's
+$(BUILD)/%/$(TOP).gds: $(BUILD)/%/$(TOP).def flow/gds.tcl flow/gds.py $(SETTINGS)
+	DEF=$< OUT=$@ tclsh flow/gds.tcl 2>&1 | tee $(@D)/gds.log
+
+gds: $(BUILD)/final/$(TOP).gds
+
+# Timing ECO on the final layout
+# The parasitics are the flow's own unless ECO_SPEF_SLOW and ECO_SPEF_FAST name a sign-off run's.
+# The rerouted database gets the final stage's fill, views and timing in its own folder.
+ECO_SPEF_SLOW := $(BUILD)/final/$(TOP).spef
+ECO_SPEF_FAST := $(BUILD)/final/$(TOP).spef
+
+$(BUILD)/eco/inputs.sha256: STAGE_INPUTS = $(BUILD)/final/$(TOP).odb $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST) \
+  $(CONSTRAINTS) $(SETTINGS) flow/eco.tcl flow/final.tcl
+
+$(BUILD)/eco/inputs.sha256: | $(BUILD)/final/$(TOP).odb
+
+$(BUILD)/eco/$(TOP).odb: $(BUILD)/eco/inputs.sha256
+	IN=$(BUILD)/final/$(TOP).odb SDC=constraints/func.sdc SPEF_SLOW=$(ECO_SPEF_SLOW) SPEF_FAST=$(ECO_SPEF_FAST) \
+	  OUT=$(@D) $(LAYOUT) flow/eco.tcl 2>&1 | tee $(@D)/eco.log
+	IN=$(@D)/routed.odb SDC=constraints/func.sdc OUT=$(@D) $(LAYOUT) flow/final.tcl 2>&1 | tee $(@D)/final.log
+
+$(BUILD)/eco/$(TOP).def: $(BUILD)/eco/$(TOP).odb
+
+eco: $(BUILD)/eco/$(TOP).odb $(BUILD)/eco/$(TOP).gds
+
+# Hand-off views
+# Each Liberty corner and each mode's constraints come from a session of their own. VIEW_STAGE
+# picks the layout (final or eco).
+VIEW_STAGE := final
+VIEW_SOURCES = $(BUILD)/$(VIEW_STAGE)/$(TOP)
+VIEW_SESSIONS := abstract SS TT FF func shift capture
+
+$(BUILD)/views/$(TOP).lef: $(VIEW_SOURCES).odb $(VIEW_SOURCES).spef $(VIEW_SOURCES).gds flow/views.tcl \
+  $(CONSTRAINTS) constraints/shift.sdc constraints/capture.sdc $(SETTINGS)
+	mkdir -p $(@D)
+	for view in $(VIEW_SESSIONS); do \
+	  IN=$(VIEW_SOURCES).odb SPEF=$(VIEW_SOURCES).spef VIEW=$$view OUT=$(@D) \
+	    $(LAYOUT) flow/views.tcl 2>&1 | tee $(@D)/$$view.log; \
+	done
+	cp $(VIEW_SOURCES).gds $(VIEW_SOURCES).spef $(@D)/
+	if [ -f $(SCAN_CHAINS) ]; then cp $(SCAN_CHAINS) $(@D)/$(TOP)_scan_chains.txt; fi
+
+views: $(BUILD)/views/$(TOP).lef
+
 # Checks
 check-floorplan: $(BUILD)/floorplan/floorplan.def $(BUILD)/place/$(TOP).def $(BUILD)/place/scan_chains.txt
 	DEF=$(BUILD)/floorplan/floorplan.def STAGE=floorplan $(LAYOUT) scripts/check_floorplan.tcl
 	DEF=$(BUILD)/place/$(TOP).def STAGE=place CHAINS=$(BUILD)/place/scan_chains.txt $(LAYOUT) scripts/check_floorplan.tcl
+
+# The routed design: macros, supplies, routes and the router's report once, then constraints and
+# slack in each mode. Every part runs, and the target fails if any did.
+check-route: $(BUILD)/final/$(TOP).odb $(BUILD)/final/$(TOP).spef $(BUILD)/route/drc.rpt
+	failed=0; \
+	PART=layout DB=$(BUILD)/final/$(TOP).odb DRC=$(BUILD)/route/drc.rpt \
+	  $(LAYOUT) scripts/check_route.tcl || failed=1; \
+	for mode in func shift capture; do \
+	  PART=timing MODE=$$mode DB=$(BUILD)/final/$(TOP).odb SPEF=$(BUILD)/final/$(TOP).spef PENDING=signoff/pending \
+	    $(LAYOUT) scripts/check_route.tcl || failed=1; \
+	done; \
+	test $$failed -eq 0
 
 # Scan shift simulation through every chain, on the placed netlist unless SCAN_NETLIST names a
 # later one with the same chains
@@ -110,7 +205,7 @@ signoff-function:
 	$(SIGNOFF) $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/function
 
 # Continuous integration. Every step runs even after a failure, and the last line counts them.
-CI_STEPS := signoff-function synth place early check-floorplan scan-sim
+CI_STEPS := signoff-function synth place early check-floorplan scan-sim check-route
 
 ci:
 	@passed=0; failed=0; \

@@ -63,3 +63,41 @@ set bump_pad 16.0
 
 # Placement
 set place_density 0.70
+
+# Clock tree, in ps and um
+# Hold is repaired at the fast corner too, so its views are read beside the slow ones. The
+# macros have typical views only, which serve both corners.
+set fast_liberty_files [string map {_SS_ _FF_} $liberty_files]
+set clock_wire_layer M5
+set port_buffer_cell BUFx4_ASAP7_75t_L
+set register_tree_delay_stages 2
+set register_tree_delay_cell BUFx12f_ASAP7_75t_L
+set hold_margin 5.0
+set port_register_window 30.0
+
+# Macro clock taps
+set macro_clock_pins {clk rclk wclk}
+set macro_clock_buffer BUFx12f_ASAP7_75t_L
+set sram_clock_lead 60.0
+set macro_tap_skip_levels 2
+set macro_tap_reach 250.0
+set macro_tap_passes 6
+
+# Register port tree
+set register_port_delay_cell BUFx4_ASAP7_75t_L
+set register_port_tolerance 10.0
+set register_port_stages_max 16
+
+# Global and detailed routing
+# The kit's own flow takes a quarter of every layer's tracks off for global routing.
+set global_route_adjustment 0.25
+set global_route_iterations 100
+
+# Fill and stream
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set gds_allow_empty {fake(ram|regfile)_.*}
+
+# ECO
+# A hold margin just under zero keeps the repair from padding ends that already meet hold.
+set eco_hold_margin -0.1
+set eco_hold_buffer BUFx2_ASAP7_75t_L

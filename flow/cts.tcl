@@ -1,0 +1,531 @@
+# Clock tree of tianguan_ccc
+# Reads IN (placed database) and SDC from the environment and writes to the folder OUT
+
+source flow/settings.tcl
+set out $::env(OUT)
+set_thread_count 8
+
+define_corners slow fast
+foreach file $liberty_files {
+  read_liberty -corner slow $file
+}
+foreach file $fast_liberty_files {
+  read_liberty -corner fast $file
+}
+read_db $::env(IN)
+read_sdc $::env(SDC)
+source $platform/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set block [ord::get_db_block]
+set block_masters {}
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    if {[$master isBlock]} {
+      lappend block_masters [$master getName]
+    }
+  }
+}
+
+proc is_macro {pin} {
+  expr {[get_property [get_cells -of_objects $pin] ref_name] in $::block_masters}
+}
+
+proc load_centre {net} {
+  set x 0
+  set y 0
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set box [[$iterm getInst] getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
+    incr count
+  }
+  list [expr {$x / $count}] [expr {$y / $count}]
+}
+
+# Root muxes
+# Every root mux and its test mux go to the centre of the die, so that each tree starts from the
+# same point and the scan clocks reach every mux over the same trunk.
+set die [$block getDieArea]
+set centre_x [expr {([$die xMin] + [$die xMax]) / 2}]
+set centre_y [expr {([$die yMin] + [$die yMax]) / 2}]
+set root_muxes {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![regexp {^(u_clock_mux_group0|u_(test_)?clock_mux_reg|g_group_clock.*\.u_(test_)?clock_mux)\.} $name]} continue
+  $inst setLocation $centre_x $centre_y
+  lappend root_muxes $inst
+  if {$name eq "u_clock_mux_group0.u_mux"} {
+    set group_root(0) [[$inst findITerm Y] getNet]
+  } elseif {[regexp {^g_group_clock\\\[([1-3])\\\]\.u_clock_mux\.u_mux$} $name -> group]} {
+    set group_root($group) [[$inst findITerm Y] getNet]
+  } elseif {$name eq "u_clock_mux_reg.u_mux"} {
+    set register_port_root [[$inst findITerm Y] getNet]
+  }
+}
+set_dont_touch [lmap inst $root_muxes {get_cells [$inst getName]}]
+
+# Port buffers
+# Every port that switches must meet a buffer or an inverter, never logic or a register.
+# Placement buffered most ports for load and slew, and the rest get a buffer here beside their
+# pin. Clock pins are left to the tree.
+set clock_pins [get_ports scan_clk*]
+foreach clock [all_clocks] {
+  lappend clock_pins {*}[get_property $clock sources]
+}
+set clock_pins [lmap pin $clock_pins {get_full_name $pin}]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$net getSigType] in {POWER GROUND} || [$bterm getName] in $clock_pins} continue
+  if {[$bterm getIoType] eq "INPUT"} {
+    set cells [lmap iterm [$net getITerms] {[$iterm getInst] getMaster}]
+  } elseif {[$net getFirstOutput] ne "NULL"} {
+    set cells [list [[[$net getFirstOutput] getInst] getMaster]]
+  } else {
+    continue
+  }
+  if {![llength $cells] || [llength [lsearch -all -inline -not -regexp [lmap cell $cells {$cell getName}] {^(BUF|INV)}]] == 0} continue
+  set box [$bterm getBBox]
+  insert_buffer -buffer_cell $port_buffer_cell -net [get_nets [$net getName]] \
+    -location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]] \
+    -buffer_name port_buffer -net_name port_buffer
+  incr port_buffers
+}
+puts "clock tree: $port_buffers ports buffered"
+
+# Clock gates
+# Each gate goes to the middle of the registers it clocks. Where its enable comes from a
+# register through one inverter, as the RTL loads it a cycle ahead, both follow the gate.
+set gates {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  lappend gates $inst
+  lassign [load_centre [[$inst findITerm GCLK] getNet]] x y
+  $inst setLocation $x $y
+  set enable [[$inst findITerm ENA] getNet]
+  set driver [[$enable getFirstOutput] getInst]
+  if {[llength [$enable getITerms]] != 2 || ![string match INV* [[$driver getMaster] getName]]} continue
+  set register_net [[$driver findITerm A] getNet]
+  set register [[$register_net getFirstOutput] getInst]
+  if {[llength [$register_net getITerms]] != 2 || ![string match *DF* [[$register getMaster] getName]]} continue
+  $driver setLocation $x $y
+  $register setLocation $x $y
+}
+puts "clock tree: [llength $root_muxes] root mux cells at the centre, [llength $gates] clock gates moved to their registers"
+set_dont_touch [lmap inst $gates {get_cells [$inst getName]}]
+detailed_placement
+check_placement
+
+# Macro clock pins
+# The tree builder would put the macros on a tree of their own, clocked far from their
+# registers, so their clocks are taken off before the tree and hung on it afterwards. Where a
+# clock gate of its own drives the pin, the gate's clock input is what comes off.
+set macro_clocks {}
+set macro_gates {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach pin $macro_clock_pins {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    set driver [[$net getFirstOutput] getInst]
+    if {[string match ICG* [[$driver getMaster] getName]] && [llength [$net getITerms]] == 2} {
+      set hang [$driver findITerm CLK]
+      lappend macro_gates [get_cells [$driver getName]]
+      unset_dont_touch [lindex $macro_gates end]
+    } else {
+      set hang $iterm
+    }
+    lappend macro_clocks [list $iterm $hang [$hang getNet]]
+    $hang disconnect
+  }
+}
+
+clock_tree_synthesis
+report_cts -out_file $out/cts.txt
+
+# Scan clock trunks
+# In functional mode the scan clocks end at the root muxes, so the tree builder leaves their long
+# nets from the south pins unbuffered. They get repeaters here as clocks of their own, which are
+# then dropped again.
+for {set group 0} {$group < 4} {incr group} {
+  create_clock -name scan_trunk$group -period 10000 [get_ports scan_clk$group]
+}
+repair_clock_nets
+delete_clock [get_clocks scan_trunk*]
+estimate_parasitics -placement
+
+proc clock_arrival {pin corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+  if {![regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no rising clock arrival at [get_full_name $pin] at $corner: $text"
+  }
+  expr {($early + $late) / 2.0}
+}
+
+proc mean {values} {
+  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+# Tree nets below a root net that carry the clock upright, each with its driver's output pin.
+# The top levels are left out, since a load there would delay a whole group.
+proc tap_nets {root levels} {
+  set found {}
+  set frontier [list $root 0]
+  for {set level 1} {[llength $frontier]} {incr level} {
+    set next {}
+    foreach {net inverted} $frontier {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(BUF|INV|CKINV)} $master kind]} {
+          set output [$inst findITerm Y]
+          set flip [expr {$kind eq "BUF" ? $inverted : !$inverted}]
+          if {!$flip && $level > $levels} {
+            lappend found [$output getNet] [get_pins [$inst getName]/Y]
+          }
+          lappend next [$output getNet] $flip
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $found
+}
+
+# Registers behind a root net, through buffers, inverters and clock gates
+proc registers_below {root} {
+  set found {}
+  set frontier [list $root]
+  while {[llength $frontier]} {
+    set next {}
+    foreach net $frontier {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} continue
+        set output [lindex [lmap term [$inst getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0]
+        if {[regexp {^(BUF|INV|CKINV|ICG)} [$master getName]]} {
+          lappend next [$output getNet]
+        } else {
+          lappend found [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $found
+}
+
+# Register tree delay
+# A macro's clock pin lies at its far end, about 100 um of wire from the nearest row, behind a
+# clock gate of its own. So each group's register tree starts a few buffers after the root mux,
+# and the macros tap the clock ahead of those, which lets them run ahead of their registers.
+for {set group 0} {$group < 4} {incr group} {
+  set root $group_root($group)
+  lassign [[[$root getFirstOutput] getInst] getLocation] x y
+  for {set stage 0} {$stage < $register_tree_delay_stages} {incr stage} {
+    set loads {}
+    foreach iterm [$root getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+    insert_buffer -buffer_cell $register_tree_delay_cell -load_pins $loads \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name register_tree_delay -net_name register_tree_delay
+  }
+}
+detailed_placement
+
+# Macro clock pins on the register tree
+# Each macro clock pin gets a buffer of its own at the rows nearest to it, which drives the long
+# wire up the macro's side, and a feed buffer beside the net that it taps, ahead of the macro's
+# clock gate where it has one, so that neither wire loads the tree. The tap is a branch off the
+# root or a tree net below the top levels, whichever brings the pin nearest to the lead before
+# the mean arrival of the registers that drive the macro at the slow corner. The placement
+# estimate puts the long wire at about twice what extraction finds, so the lead comes out
+# larger after routing.
+set register_clock_pins {}
+foreach pin [all_registers -clock_pins] {
+  dict set register_clock_pins [get_full_name $pin] 1
+}
+set candidates {}
+set macro_taps {}
+set macro_buffers {}
+foreach entry $macro_clocks {
+  lassign $entry iterm hang root
+  set name [[$iterm getInst] getName]
+  set inputs {}
+  foreach input [get_pins -of_objects [get_cells $name] -filter "direction == input"] {
+    if {[get_property $input lib_pin_name] ni $macro_clock_pins} {
+      lappend inputs $input
+    }
+  }
+  set drivers {}
+  foreach start [get_fanin -to $inputs -startpoints_only] {
+    if {[dict exists $register_clock_pins [get_full_name $start]] && ![is_macro $start]} {
+      lappend drivers $start
+    }
+  }
+  if {![dict exists $candidates $root]} {
+    dict set candidates $root [tap_nets $root [expr {$register_tree_delay_stages + $macro_tap_skip_levels}]]
+  }
+  lappend macro_taps [list $iterm $hang $root $drivers]
+}
+
+proc pin_of {iterm} {
+  get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+
+foreach tap $macro_taps {
+  lassign $tap iterm hang root drivers
+  $hang connect $root
+  lassign [$iterm getAvgXY] found x y
+  set buffer [insert_buffer -buffer_cell $macro_clock_buffer -load_pins [pin_of $iterm] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name macro_clock -net_name macro_clock]
+  if {$hang eq $iterm} {
+    set hang [[$block findInst [get_full_name $buffer]] findITerm A]
+  }
+  lassign [[[$root getFirstOutput] getInst] getLocation] x y
+  set feed [insert_buffer -buffer_cell $macro_clock_buffer -load_pins [pin_of $hang] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name macro_clock_feed -net_name macro_clock_feed]
+  lappend macro_buffers [list [pin_of $iterm] $root $drivers [$block findInst [get_full_name $buffer]] [$block findInst [get_full_name $feed]]]
+}
+
+# The earliest tap is a branch buffer on the root, since the mux that drives the root is too
+# weak for the feed buffers.
+dict for {root nets} $candidates {
+  set feeds {}
+  foreach tap $macro_buffers {
+    if {[lindex $tap 1] eq $root} {
+      lappend feeds [get_pins [[lindex $tap 4] getName]/A]
+    }
+  }
+  lassign [[[$root getFirstOutput] getInst] getLocation] x y
+  set branch [insert_buffer -buffer_cell $macro_clock_buffer -load_pins $feeds \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name macro_clock_branch -net_name macro_clock_branch]
+  set branch [$block findInst [get_full_name $branch]]
+  dict set candidates $root [concat [list [[$branch findITerm Y] getNet] [get_pins [$branch getName]/Y]] $nets]
+}
+detailed_placement
+
+proc driver_arrival {drivers corner} {
+  mean [lmap pin $drivers {clock_arrival $pin $corner}]
+}
+
+proc move_feed {feed net} {
+  set input [$feed findITerm A]
+  $input disconnect
+  $input connect $net
+  $feed setLocation {*}[[[$net getFirstOutput] getInst] getLocation]
+}
+
+# Each pass moves a feed buffer's input by the error at its pin, from the arrival of the net it
+# is on to the net that comes nearest, and the next pass counts the wires of the new place. The
+# taps interact, so each feed buffer ends on the tap that gave its pin the least error.
+set closest {}
+for {set pass 0} {$pass <= $macro_tap_passes} {incr pass} {
+  estimate_parasitics -placement
+  set arrivals {}
+  dict for {root nets} $candidates {
+    foreach {net driver} $nets {
+      dict set arrivals $net [clock_arrival $driver slow]
+    }
+  }
+  set moves {}
+  foreach tap $macro_buffers {
+    lassign $tap pin root drivers buffer feed
+    set current [[$feed findITerm A] getNet]
+    set error [expr {[clock_arrival $pin slow] - [driver_arrival $drivers slow] + $sram_clock_lead}]
+    if {![dict exists $closest $feed] || abs($error) < [lindex [dict get $closest $feed] 0]} {
+      dict set closest $feed [list [expr {abs($error)}] $current]
+    }
+    set want [expr {[dict get $arrivals $current] - $error}]
+    lassign [$buffer getLocation] buffer_x buffer_y
+    set best ""
+    foreach {net driver} [dict get $candidates $root] {
+      lassign [[[$net getFirstOutput] getInst] getLocation] x y
+      if {[ord::dbu_to_microns [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}]] > $macro_tap_reach} continue
+      if {$best eq "" || abs([dict get $arrivals $net] - $want) < abs([dict get $arrivals $best] - $want)} {
+        set best $net
+      }
+    }
+    lappend moves $feed $best
+  }
+  if {$pass < $macro_tap_passes} {
+    foreach {feed net} $moves {
+      move_feed $feed $net
+    }
+    detailed_placement
+  }
+}
+dict for {feed entry} $closest {
+  move_feed $feed [lindex $entry 1]
+}
+detailed_placement
+if {[llength $macro_gates]} {
+  set_dont_touch $macro_gates
+}
+estimate_parasitics -placement
+
+# Register port tree
+# In the test modes one clock reaches the register port and the core, and the crossings and scan
+# links between them are timed for hold. The register port's tree gets buffers at its root
+# until its registers meet the core's mean arrival from the capture clock's pin.
+create_clock -name capture_probe -period 10000 [get_ports scan_clk0]
+set_propagated_clock [get_clocks capture_probe]
+set_case_analysis 1 [get_ports test_mode]
+estimate_parasitics -placement
+set core_registers {}
+for {set group 0} {$group < 4} {incr group} {
+  lappend core_registers {*}[registers_below $group_root($group)]
+}
+set core_arrival [mean [lmap pin $core_registers {clock_arrival $pin slow}]]
+set port_registers [registers_below $register_port_root]
+lassign [[[$register_port_root getFirstOutput] getInst] getLocation] x y
+set stages 0
+while {[set gap [expr {$core_arrival - [mean [lmap pin $port_registers {clock_arrival $pin slow}]]}]] > $register_port_tolerance} {
+  if {[incr stages] > $register_port_stages_max} {
+    error "register port tree still [format %.1f $gap] ps ahead of the core after $register_port_stages_max stages"
+  }
+  set loads {}
+  foreach iterm [$register_port_root getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  insert_buffer -buffer_cell $register_port_delay_cell -load_pins $loads \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name register_port_delay -net_name register_port_delay
+  detailed_placement
+  estimate_parasitics -placement
+}
+puts [format "clock tree: register port tree delayed by %d stages, %.1f ps from the core's mean in capture" $stages $gap]
+delete_clock [get_clocks capture_probe]
+set_case_analysis 0 [get_ports test_mode]
+
+# Timing after the tree
+# The port budgets count from the mean clock arrival at the registers, which the constraints
+# find only once the tree is built, so they are read again.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
+# Repair
+# The hold repair also covers the test modes, in which one clock reaches the core and the register
+# port and the scan chains shift. So scan_en is left free and the crossings between core_clk and
+# reg_clk keep their hold checks for it alone. Setup stays as in functional mode.
+estimate_parasitics -placement
+repair_timing -setup
+unset_case_analysis [get_ports scan_en]
+unset_path_exceptions -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
+unset_path_exceptions -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
+repair_timing -hold -hold_margin $hold_margin
+set_case_analysis 0 [get_ports scan_en]
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
+detailed_placement
+check_placement
+global_connect
+write_db $out/tianguan_ccc.odb
+
+# Reports
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+set report [open $out/timing.txt w]
+foreach corner {slow fast} {
+  foreach side {max min} {
+    set path [lindex [find_timing_paths -path_delay $side -scenes $corner -sort_by_slack] 0]
+    puts $report [format "%-4s %-5s worst slack %7.1f ps" $corner [expr {$side eq "max" ? "setup" : "hold"}] [get_property $path slack]]
+  }
+}
+close $report
+report_checks -path_delay max -scenes slow -group_path_count 50 -endpoint_path_count 1 -format end >> $out/timing.txt
+report_checks -path_delay min -scenes fast -group_path_count 50 -endpoint_path_count 1 -format end >> $out/timing.txt
+report_checks -path_delay max -scenes slow -path_group core_clk -group_path_count 10 -fields {fanout capacitance slew} -digits 1 > $out/paths.txt
+
+proc registers_of {clock} {
+  set pins {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    if {![is_macro $pin]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+
+proc summary {label pins corner} {
+  set latencies [lmap pin $pins {clock_arrival $pin $corner}]
+  set low [tcl::mathfunc::min {*}$latencies]
+  set high [tcl::mathfunc::max {*}$latencies]
+  format "%-22s %-5s %6d  %6.1f  %6.1f  %6.1f  %6.1f" $label $corner [llength $pins] $low [mean $latencies] $high [expr {$high - $low}]
+}
+
+# Registers on port paths
+set port_registers {}
+foreach pin [get_fanout -from [all_inputs -no_clocks] -endpoints_only] {
+  if {[is_macro $pin]} continue
+  foreach clock_pin [get_pins -of_objects [get_cells -of_objects $pin] -filter "is_register_clock"] {
+    dict set port_registers [get_full_name $clock_pin] 1
+  }
+}
+foreach pin [get_fanin -to [all_outputs] -startpoints_only] {
+  if {[get_property $pin is_register_clock] && ![is_macro $pin]} {
+    dict set port_registers [get_full_name $pin] 1
+  }
+}
+
+set report [open $out/skew.txt w]
+puts $report "Clock latency at register clock pins after repair, midway between early and late, in ps\n"
+puts $report [format "%-22s %-5s %6s  %6s  %6s  %6s  %6s" clock corner pins min mean max spread]
+foreach clock [all_clocks] {
+  set registers [registers_of $clock]
+  foreach corner {slow fast} {
+    puts $report [summary [get_name $clock] $registers $corner]
+  }
+}
+puts $report ""
+for {set group 0} {$group < 4} {incr group} {
+  set registers [registers_below $group_root($group)]
+  foreach corner {slow fast} {
+    puts $report [summary "scan group $group" $registers $corner]
+  }
+}
+
+puts $report "\nPort registers against the mean of their clock (window $port_register_window ps)"
+foreach clock [all_clocks] {
+  set registers [registers_of $clock]
+  foreach corner {slow fast} {
+    set latencies [lmap pin $registers {clock_arrival $pin $corner}]
+    set average [mean $latencies]
+    set off {}
+    foreach pin $registers latency $latencies {
+      if {[dict exists $port_registers [get_full_name $pin]]} {
+        lappend off [expr {$latency - $average}]
+      }
+    }
+    set outside [llength [lmap value $off {expr {abs($value) > $port_register_window ? $value : [continue]}}]]
+    puts $report [format "%-8s %-5s %5d port registers, %+6.1f to %+6.1f ps from the mean %.1f, %d outside" \
+      [get_name $clock] $corner [llength $off] [tcl::mathfunc::min {*}$off] [tcl::mathfunc::max {*}$off] $average $outside]
+  }
+}
+
+puts $report "\nMacro clock pins against the mean of the registers that drive them"
+foreach tap $macro_buffers {
+  lassign $tap pin root drivers
+  foreach corner {slow fast} {
+    set registers [mean [lmap driver $drivers {clock_arrival $driver $corner}]]
+    set arrival [clock_arrival $pin $corner]
+    puts $report [format "%-45s %-5s registers %6.1f  pin %6.1f  lead %5.1f" [get_full_name $pin] $corner $registers $arrival [expr {$registers - $arrival}]]
+  }
+}
+close $report

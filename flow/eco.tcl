@@ -1,0 +1,112 @@
+# Timing ECO on the routed tianguan_ccc
+# Reads IN (final database), SDC, SPEF_SLOW and SPEF_FAST from the environment and writes the
+# rerouted database, without fill, to the folder OUT. The parasitics are the flow's own or those
+# of a sign-off run.
+
+source flow/settings.tcl
+set out $::env(OUT)
+set_thread_count 8
+
+define_corners slow fast
+foreach file $liberty_files {
+  read_liberty -corner slow $file
+}
+foreach file $fast_liberty_files {
+  read_liberty -corner fast $file
+}
+read_db $::env(IN)
+source $platform/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+read_spef -corner slow $::env(SPEF_SLOW)
+read_spef -corner fast $::env(SPEF_FAST)
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+# Cells before the edits
+remove_fillers
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Edits
+# The hold repair covers the test modes as after the clock tree, with scan_en free and the
+# crossings between core_clk and reg_clk checked for hold.
+global_route -start_incremental
+repair_timing -setup
+unset_case_analysis [get_ports scan_en]
+unset_path_exceptions -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
+unset_path_exceptions -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
+repair_timing -hold -hold_margin $eco_hold_margin
+
+# Ends that hold repair leaves behind get a buffer of their own in front of the pin.
+set added 0
+foreach corner {fast slow} {
+  foreach path [find_timing_paths -path_delay min -scenes $corner -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+    insert_buffer -buffer_cell $eco_hold_buffer -load_pins [get_property $path endpoint] \
+      -buffer_name eco_hold -net_name eco_hold
+    incr added
+  }
+}
+puts "eco: $added hold buffers in front of single ends"
+set_case_analysis 0 [get_ports scan_en]
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
+
+# Legalization of the new and changed cells alone
+# Every cell that the edits left as it was is locked while the others find their places.
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+global_connect
+
+# Wires of every net on a changed cell are routed again.
+set nets {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set nets $net 1
+    }
+  }
+}
+foreach net [dict keys $nets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [llength $changed] cells changed or added, [dict size $nets] nets to route again"
+global_route -end_incremental -congestion_report_file $out/congestion.rpt
+
+detailed_route -output_drc $out/drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+  -top_routing_layer [lindex [split $signal_layers -] 1] -verbose 1
+set file [open $out/drc.rpt]
+set violations [regexp -all -line {^violation type:} [read $file]]
+close $file
+puts "eco: $violations violations after detailed routing"
+
+write_db $out/routed.odb
+if {$violations > 0} {
+  error "eco: $violations violations left by the detailed router, listed in $out/drc.rpt"
+}

@@ -1,0 +1,211 @@
+# Routed design check for CI
+# Reads DB (routed database) and PART from the environment. PART layout also reads DRC (the
+# router's report); PART timing reads MODE, SPEF and PENDING (the sign-off's list of open items).
+
+source flow/settings.tcl
+set failures 0
+
+proc check {passed text} {
+  global failures
+  if {$passed} {
+    puts "pass: $text"
+  } else {
+    puts "FAIL: $text"
+    incr failures
+  }
+}
+
+proc input_file {label path} {
+  if {![file readable $path]} {
+    error "check_route: cannot read the $label $path"
+  }
+  puts "read: $label $path ([file size $path] bytes)"
+  return $path
+}
+
+proc first {items} {
+  if {[llength $items] > 5} {
+    return "[join [lrange $items 0 4] {, }] and [expr {[llength $items] - 5}] more"
+  }
+  join $items {, }
+}
+
+set part $::env(PART)
+if {$part ni {layout timing}} {
+  error "check_route: PART is layout or timing, not $part"
+}
+
+define_corners SS FF
+foreach file $liberty_files {
+  read_liberty -corner SS $file
+}
+foreach file $fast_liberty_files {
+  read_liberty -corner FF $file
+}
+read_db [input_file database $::env(DB)]
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+puts "read: [llength [$block getInsts]] instances, [llength [$block getNets]] nets"
+
+if {$part eq "layout"} {
+  # Macros inside the die, on the grid, placed and apart
+  set die [$block getDieArea]
+  set grid [expr {[$tech getManufacturingGrid] > 0 ? [$tech getManufacturingGrid] : 1}]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros $inst
+    }
+  }
+  set faults {}
+  for {set index 0} {$index < [llength $macros]} {incr index} {
+    set inst [lindex $macros $index]
+    set box [$inst getBBox]
+    lassign [$inst getLocation] x y
+    if {[$inst getPlacementStatus] ni {PLACED LOCKED FIRM COVER}} {
+      lappend faults "[$inst getName] is [$inst getPlacementStatus]"
+    }
+    if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+      lappend faults "[$inst getName] leaves the die"
+    }
+    if {$x % $grid || $y % $grid} {
+      lappend faults "[$inst getName] is off the manufacturing grid"
+    }
+    foreach other [lrange $macros [expr {$index + 1}] end] {
+      set second [$other getBBox]
+      if {[$box xMin] < [$second xMax] && [$second xMin] < [$box xMax] && [$box yMin] < [$second yMax] && [$second yMin] < [$box yMax]} {
+        lappend faults "[$inst getName] overlaps [$other getName]"
+      }
+    }
+  }
+  check [expr {[llength $macros] > 0 && ![llength $faults]}] "[llength $macros] macros placed inside the die, on the grid, without overlap[expr {[llength $faults] ? ": [first $faults]" : ""}]"
+  set failed [catch {check_placement} message]
+  check [expr {!$failed}] "standard cells legally placed[expr {$failed ? ": $message" : ""}]"
+
+  # Supplies
+  set open {}
+  set supply_pins 0
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type ni {POWER GROUND}} continue
+      incr supply_pins
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne $type} {
+        lappend open "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  check [expr {$supply_pins > 0 && ![llength $open]}] "$supply_pins supply pins on a net of their kind[expr {[llength $open] ? ", [llength $open] not: [first $open]" : ""}]"
+  foreach net {VDD VSS} {
+    set failed [catch {check_power_grid -net $net} message]
+    check [expr {!$failed}] "grid of $net connected[expr {$failed ? ": $message" : ""}]"
+  }
+
+  # Routes
+  set unrouted {}
+  set routed 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} {
+      lappend unrouted [$net getName]
+    } else {
+      incr routed
+    }
+  }
+  check [expr {$routed > 0 && ![llength $unrouted]}] "$routed signal nets routed[expr {[llength $unrouted] ? ", [llength $unrouted] without wires: [first $unrouted]" : ""}]"
+
+  # Router's own check
+  # Each marker is a line naming its rule, one with its sources and one with its box.
+  set file [open [input_file "router report" $::env(DRC)]]
+  set markers 0
+  set unread {}
+  foreach line [split [read $file] \n] {
+    if {[regexp {^violation type:} $line]} {
+      incr markers
+    } elseif {![regexp {^\s*(srcs:|bbox =)} $line] && [string trim $line] ne ""} {
+      lappend unread $line
+    }
+  }
+  close $file
+  check [expr {![llength $unread]}] "every line of the router's report read[expr {[llength $unread] ? ", [llength $unread] not: [first $unread]" : ""}]"
+  check [expr {$markers == 0}] "$markers violations in the router's report"
+} else {
+  set mode $::env(MODE)
+
+  # Open items of the sign-off
+  set listed {}
+  if {[info exists ::env(PENDING)] && [file exists $::env(PENDING)]} {
+    set file [open [input_file "list of open items" $::env(PENDING)]]
+    foreach line [split [read $file] \n] {
+      set line [string trim $line]
+      if {$line eq "" || [string index $line 0] eq "#"} continue
+      if {![regexp {^(\S+)\s+(\S.*)$} $line -> key reason]} {
+        error "check_route: cannot read this line of $::env(PENDING): $line"
+      }
+      lappend listed $key
+    }
+    close $file
+    puts "read: [llength $listed] open items"
+  } else {
+    puts "read: no list of open items, so every miss counts"
+  }
+
+  # Constraints, with every query that finds nothing noted
+  set ::unmatched {}
+  foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells get_lib_pins} {
+    rename ::$command ::checked_$command
+    proc ::$command {args} [string map [list COMMAND $command] {
+      set found [uplevel 1 [list ::checked_COMMAND {*}$args]]
+      if {![llength $found]} {
+        lappend ::unmatched "COMMAND $args"
+      }
+      return $found
+    }]
+  }
+  read_spef -corner SS [input_file parasitics $::env(SPEF)]
+  read_spef -corner FF $::env(SPEF)
+  set ::clock_tree_built 1
+  read_sdc [input_file constraints constraints/$mode.sdc]
+  foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells get_lib_pins} {
+    rename ::$command {}
+    rename ::checked_$command ::$command
+  }
+  set_propagated_clock [all_clocks]
+  puts "read: [llength [all_clocks]] clocks in mode $mode"
+  check [expr {![llength $::unmatched]}] "every object query of the $mode constraints finds something[expr {[llength $::unmatched] ? ": [first $::unmatched]" : ""}]"
+  check [check_setup -verbose -unconstrained_endpoints] "no unconstrained endpoint in mode $mode (the log lists any above)"
+
+  # Slack against the open items
+  foreach corner {SS FF} {
+    foreach side {max min} kind {setup hold} {
+      set path [lindex [find_timing_paths -path_delay $side -scenes $corner -sort_by_slack] 0]
+      if {$path eq ""} {
+        check 0 "$kind in mode $mode at $corner has no timed path"
+        continue
+      }
+      set slack [get_property $path slack]
+      set item tianguan_ccc:slack:$kind/$mode/$corner
+      set reason [format "%s slack %.1f ps in mode %s at %s, at %s" $kind $slack $mode $corner [get_full_name [get_property $path endpoint]]]
+      set covered 0
+      foreach key $listed {
+        if {[string match $key $item] || [string match $key:* $item]} {
+          set covered 1
+        }
+      }
+      if {$slack >= 0} {
+        check 1 $reason
+      } elseif {$covered} {
+        puts "open: $reason, listed as $item"
+      } else {
+        check 0 "$reason, not listed"
+      }
+    }
+  }
+}
+
+if {$failures} {
+  error "check_route: $failures checks failed"
+}
+puts "check_route: $part checks passed"
