@@ -2,8 +2,8 @@ Runs
 ====
 
 One line for each run that decided something. Slack is setup at SS with the
-flow's own parasitics (placement estimates before routing), 25 ps uncertainty
-and 5% derates, scan flops and clock gates in. Overflow is from global routing.
+flow's own parasitics (placement estimates before routing, extraction after),
+25 ps uncertainty and 5% derates, scan flops and clock gates in. Hold is at FF. Overflow is from global routing.
 Records of the deciding runs are beside this file.
 
 .. list-table::
@@ -102,6 +102,17 @@ Records of the deciding runs are beside this file.
      - not run
      - 17,175
      - placement timing
+
+   * - route-l5
+     - 5
+     - final (routed, filled, GDS)
+     - +4.4
+     - 0
+     - +3.9 (FF)
+     - 47 tracks over the adjusted capacity, none over the raw
+     - 0
+     - 18,967
+     - first route
 
 Cell areas are the synthesized standard cells without macros (26,077 um2 of
 macros come on top). Hold is not judged before the clock tree.

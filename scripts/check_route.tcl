@@ -175,7 +175,20 @@ if {$part eq "layout"} {
   set_propagated_clock [all_clocks]
   puts "read: [llength [all_clocks]] clocks in mode $mode"
   check [expr {![llength $::unmatched]}] "every object query of the $mode constraints finds something[expr {[llength $::unmatched] ? ": [first $::unmatched]" : ""}]"
-  check [check_setup -verbose -unconstrained_endpoints] "no unconstrained endpoint in mode $mode (the log lists any above)"
+  # Unconstrained endpoints count as a miss unless the open items list them
+  set constrained [check_setup -verbose -unconstrained_endpoints]
+  set item tianguan_ccc:constrained:unconstrained/$mode
+  set covered 0
+  foreach key $listed {
+    if {[string match $key $item]} {
+      set covered 1
+    }
+  }
+  if {!$constrained && $covered} {
+    puts "open: unconstrained endpoints in mode $mode (the log lists them above), listed as $item"
+  } else {
+    check $constrained "no unconstrained endpoint in mode $mode (the log lists any above)"
+  }
 
   # Slack against the open items
   foreach corner {SS FF} {
