@@ -209,6 +209,8 @@ Shower record (256 bits, two beats)
         - phi-weighted sum, signed, saturating as the eta sum
 
    Beat 0 carries bits 127:0 and beat 1 bits 255:128, with ``rec_last`` high.
+   Beats are counted from the core reset, so ``rec_last`` is high on every
+   second beat sent.
 
 Cone sums
 ---------
@@ -243,12 +245,20 @@ streams are aligned on their tags at every event start: both streams hold
 start the event on both streams at the same edge. Otherwise the stream whose
 tag is older discards its whole event, up to and including its next last
 marker, while the other stream waits, and the comparison repeats
-(``BIN_RESYNC`` counts each discarded event).
+(``BIN_RESYNC`` counts each discarded event). Two tags exactly 128 apart are
+neither older nor newer; alignment then discards stream 1's event. Alignment
+goes on while the bin store has no free half and while a configuration write
+is pending, since a discarded event needs neither.
 
 A stored bin event is paired with the track event of the same tag. When the
 oldest stored bin event and the oldest track event carry different tags, the
 older of the two is dropped and counted (``BIN_DROPPED`` or ``TRK_DROPPED``).
-Records are sent only for paired events, in event order.
+Records are sent only for paired events, in event order. When the tags are
+exactly 128 apart the bin event is dropped. A dropped track event is skipped
+to its end, and the first word of the next tag is taken at once as the start
+of the next track event. A track event whose words were all invalid and
+whose ``trk_last`` was lost stores nothing, so its bin event finds no partner
+and is dropped by pairing.
 
 Framing errors
    A bin event is bad when a last marker arrives before beat 384 on either
@@ -422,6 +432,8 @@ Where requests meet
      - The event is bad on both streams and is never read.
    * - Register request during a core reset
      - Waits, then completes after the reset. A configuration write completes on the empty block at once.
+   * - Core reset after the core side has finished a request but before ``reg_req`` falls
+     - The core side sees the request again after the reset and runs it once more: ``reg_ack`` falls and rises again, and a write takes effect again.
    * - Register port reset during a request
      - The request is abandoned unless it had completed.
    * - Two register requests
