@@ -36,7 +36,9 @@ if {[llength $gates]} {
 # estimate did, so synthesis aims at 93% of the period.
 set_layout_estimate -figures {aim 0.93}
 
-synthesize -effort high
+# The inner stages guide the equivalence checker from the RTL to the netlist; they leave the
+# netlist as it is.
+synthesize -effort high -stages $out/stages
 
 report_results
 report_results > $out/results.txt

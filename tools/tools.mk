@@ -24,3 +24,7 @@ PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit -gui -no_init
 
 # Sign-off
 SIGNOFF = signoff run
+
+# Equivalence: tools/equiv.sh writes the reference with gatesyn and proves a netlist against it
+# with eqcheck; its words are the output folder, the netlist, the synthesis stages and the sources
+EQUIV = tools/equiv.sh
