@@ -42,3 +42,11 @@ for {set group 0} {$group < 4} {incr group} {
   set_output_delay {*}$reference -max [expr {0.50 * $test_period}] $group_outputs($group)
   set_output_delay {*}$reference -min 0 $group_outputs($group)
 }
+
+# Functional inputs in shift
+# With scan_en high every scan flop loads its scan input, so no functional input is captured in
+# shift mode. rec_ready is budgeted against its record writer's group (shift_clk1) and also reaches
+# the scheduler's group-3 flops, whose edge comes a quarter period after shift_clk1's; those paths
+# end at functional D pins that shift never selects. The own shift simulation drives every
+# functional input with a new random value on every shift cycle and checks each chain intact.
+set_false_path -setup -from [get_ports rec_ready] -to [get_clocks shift_clk3]

@@ -1,4 +1,5 @@
-// Scan shift test of the stitched netlist: every chain loads a random pattern and shifts it out intact
+// Scan shift test of the stitched netlist: every chain loads a random pattern and shifts it out
+// intact, while the functional inputs change at random
 `timescale 1ns/1ps
 
 module scan_shift_tb;
@@ -18,7 +19,18 @@ module scan_shift_tb;
   logic [CHAINS-1:0] scan_in   = '0;
   wire  [CHAINS-1:0] scan_out;
 
-  // Functional inputs are held low, and the clocks and resets idle
+  // The functional clocks idle and the resets are held. Every other functional input takes a new
+  // random value a quarter period after each shift edge while scan_en is high: with scan_en high
+  // no flop may capture one, so the chains must shift intact whatever they carry.
+  logic         bin0_valid = 1'b0, bin0_last = 1'b0, bin1_valid = 1'b0, bin1_last = 1'b0;
+  logic [383:0] bin0_data = '0, bin1_data = '0;
+  logic         trk_valid = 1'b0, trk_last = 1'b0, rec_ready = 1'b0;
+  logic [63:0]  trk_data = '0;
+  logic         reg_req = 1'b0, reg_we = 1'b0;
+  logic [11:0]  reg_addr = '0;
+  logic [31:0]  reg_wdata = '0;
+  int unsigned  input_changes;
+
   tianguan_ccc dut (
     .core_clk   (1'b0),
     .core_rst_n (1'b0),
@@ -32,26 +44,26 @@ module scan_shift_tb;
     .test_mode  (test_mode),
     .scan_in    (scan_in),
     .scan_out   (scan_out),
-    .bin0_valid (1'b0),
-    .bin0_data  ('0),
-    .bin0_last  (1'b0),
+    .bin0_valid (bin0_valid),
+    .bin0_data  (bin0_data),
+    .bin0_last  (bin0_last),
     .bin0_ready (),
-    .bin1_valid (1'b0),
-    .bin1_data  ('0),
-    .bin1_last  (1'b0),
+    .bin1_valid (bin1_valid),
+    .bin1_data  (bin1_data),
+    .bin1_last  (bin1_last),
     .bin1_ready (),
-    .trk_valid  (1'b0),
-    .trk_data   ('0),
-    .trk_last   (1'b0),
+    .trk_valid  (trk_valid),
+    .trk_data   (trk_data),
+    .trk_last   (trk_last),
     .trk_ready  (),
     .rec_valid  (),
     .rec_data   (),
     .rec_last   (),
-    .rec_ready  (1'b0),
-    .reg_req    (1'b0),
-    .reg_we     (1'b0),
-    .reg_addr   ('0),
-    .reg_wdata  ('0),
+    .rec_ready  (rec_ready),
+    .reg_req    (reg_req),
+    .reg_we     (reg_we),
+    .reg_addr   (reg_addr),
+    .reg_wdata  (reg_wdata),
     .reg_ack    (),
     .reg_rdata  ()
   );
@@ -178,6 +190,25 @@ module scan_shift_tb;
     #(PERIOD / 2);
   endtask
 
+  // Random values on the functional inputs, away from every clock edge
+  task automatic scramble_inputs();
+    #(STAGGER / 2);
+    forever begin
+      if (scan_en) begin
+        {bin0_valid, bin0_last, bin1_valid, bin1_last, trk_valid, trk_last, rec_ready, reg_req, reg_we} = 9'($urandom);
+        for (int word = 0; word < 12; word++) begin
+          bin0_data[32 * word +: 32] = $urandom;
+          bin1_data[32 * word +: 32] = $urandom;
+        end
+        trk_data  = {$urandom, $urandom};
+        reg_addr  = 12'($urandom);
+        reg_wdata = $urandom;
+        input_changes++;
+      end
+      #(STAGGER);
+    end
+  endtask
+
   task automatic check_gate(string when);
     if (scan_out !== '0) begin
       gate_faults++;
@@ -206,6 +237,9 @@ module scan_shift_tb;
     check_gate("from power-up");
 
     fork
+      scramble_inputs();
+    join_none
+    fork
       control();
       shift_group(0);
       shift_group(1);
@@ -232,8 +266,11 @@ module scan_shift_tb;
     if (failed_chains.size() != 0 || gate_faults != 0) begin
       $fatal(1, "scan shift failed");
     end
-    $display("scan shift: pass, %0d chains of %0d to %0d flops, %0d bits compared, %0d shift periods, seed %0d",
-             CHAINS, shortest, longest, total, 2 * longest, seed);
+    if (input_changes < 4 * longest) begin
+      $fatal(1, "scan shift: functional inputs changed only %0d times", input_changes);
+    end
+    $display("scan shift: pass, %0d chains of %0d to %0d flops, %0d bits compared, %0d shift periods, seed %0d, functional inputs changed %0d times",
+             CHAINS, shortest, longest, total, 2 * longest, seed, input_changes);
     $finish;
   end
 
