@@ -1,4 +1,4 @@
-# tianguan-ccc implementation flow, as far as placement
+# tianguan-ccc implementation flow, from synthesis to the hand-off views
 
 include tools/tools.mk
 
@@ -21,7 +21,7 @@ CONSTRAINTS := constraints/func.sdc constraints/common.tcl
 SETTINGS := flow/settings.tcl
 
 .PHONY: all synth floorplan place picture check-floorplan early ci scan-sim scan-sim-swapped signoff-function \
-  cts route final gds eco views check-route
+  cts route final gds eco views check-route equiv equiv-bad signoff own-checks
 
 all: place
 
@@ -124,29 +124,41 @@ $(BUILD)/%/$(TOP).gds: $(BUILD)/%/$(TOP).def flow/gds.tcl flow/gds.py $(SETTINGS
 gds: $(BUILD)/final/$(TOP).gds
 
 # Timing ECO on the final layout
-# The parasitics are the flow's own unless ECO_SPEF_SLOW and ECO_SPEF_FAST name a sign-off run's.
-# The rerouted database gets the final stage's fill, views and timing in its own folder.
+# One round for each mode in ECO_MODES, the functional one first. The parasitics are the flow's
+# own unless ECO_SPEF_SLOW and ECO_SPEF_FAST name a sign-off run's. The rerouted database gets the
+# final stage's fill, views and timing in its own folder.
+ECO_MODES := func shift capture
 ECO_SPEF_SLOW := $(BUILD)/final/$(TOP).spef
 ECO_SPEF_FAST := $(BUILD)/final/$(TOP).spef
 
 $(BUILD)/eco/inputs.sha256: STAGE_INPUTS = $(BUILD)/final/$(TOP).odb $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST) \
-  $(CONSTRAINTS) $(SETTINGS) flow/eco.tcl flow/final.tcl
+  $(CONSTRAINTS) $(addprefix constraints/,$(addsuffix .sdc,$(ECO_MODES))) $(SETTINGS) flow/eco.tcl flow/final.tcl
 
 $(BUILD)/eco/inputs.sha256: | $(BUILD)/final/$(TOP).odb
 
 $(BUILD)/eco/$(TOP).odb: $(BUILD)/eco/inputs.sha256
-	IN=$(BUILD)/final/$(TOP).odb SDC=constraints/func.sdc SPEF_SLOW=$(ECO_SPEF_SLOW) SPEF_FAST=$(ECO_SPEF_FAST) \
-	  OUT=$(@D) $(LAYOUT) flow/eco.tcl 2>&1 | tee $(@D)/eco.log
-	IN=$(@D)/routed.odb SDC=constraints/func.sdc OUT=$(@D) $(LAYOUT) flow/final.tcl 2>&1 | tee $(@D)/final.log
+	database=$(BUILD)/final/$(TOP).odb; \
+	for mode in $(ECO_MODES); do \
+	  mkdir -p $(@D)/$$mode; \
+	  IN=$$database SDC=constraints/$$mode.sdc SPEF_SLOW=$(ECO_SPEF_SLOW) SPEF_FAST=$(ECO_SPEF_FAST) \
+	    OUT=$(@D)/$$mode $(LAYOUT) flow/eco.tcl 2>&1 | tee $(@D)/$$mode/eco.log; \
+	  database=$(@D)/$$mode/routed.odb; \
+	done; \
+	IN=$$database SDC=constraints/func.sdc OUT=$(@D) $(LAYOUT) flow/final.tcl 2>&1 | tee $(@D)/final.log
 
-$(BUILD)/eco/$(TOP).def: $(BUILD)/eco/$(TOP).odb
+$(BUILD)/eco/$(TOP).def $(BUILD)/eco/$(TOP).v $(BUILD)/eco/$(TOP).spef: $(BUILD)/eco/$(TOP).odb
+$(BUILD)/eco/$(lastword $(ECO_MODES))/drc.rpt: $(BUILD)/eco/$(TOP).odb
+
+# The layout that is signed off and handed over: the ECO's, with the router report of its last round
+LAST := eco
+LAST_DRC := $(BUILD)/eco/$(lastword $(ECO_MODES))/drc.rpt
 
 eco: $(BUILD)/eco/$(TOP).odb $(BUILD)/eco/$(TOP).gds
 
 # Hand-off views
 # Each Liberty corner and each mode's constraints come from a session of their own. VIEW_STAGE
 # picks the layout (final or eco).
-VIEW_STAGE := final
+VIEW_STAGE := $(LAST)
 VIEW_SOURCES = $(BUILD)/$(VIEW_STAGE)/$(TOP)
 VIEW_SESSIONS := abstract SS TT FF func shift capture
 
@@ -169,12 +181,12 @@ check-floorplan: $(BUILD)/floorplan/floorplan.def $(BUILD)/place/$(TOP).def $(BU
 
 # The routed design: macros, supplies, routes and the router's report once, then constraints and
 # slack in each mode. Every part runs, and the target fails if any did.
-check-route: $(BUILD)/final/$(TOP).odb $(BUILD)/final/$(TOP).spef $(BUILD)/route/drc.rpt
+check-route: $(BUILD)/$(LAST)/$(TOP).odb $(BUILD)/$(LAST)/$(TOP).spef $(LAST_DRC)
 	failed=0; \
-	PART=layout DB=$(BUILD)/final/$(TOP).odb DRC=$(BUILD)/route/drc.rpt \
+	PART=layout DB=$(BUILD)/$(LAST)/$(TOP).odb DRC=$(LAST_DRC) \
 	  $(LAYOUT) scripts/check_route.tcl || failed=1; \
 	for mode in func shift capture; do \
-	  PART=timing MODE=$$mode DB=$(BUILD)/final/$(TOP).odb SPEF=$(BUILD)/final/$(TOP).spef PENDING=signoff/pending \
+	  PART=timing MODE=$$mode DB=$(BUILD)/$(LAST)/$(TOP).odb SPEF=$(BUILD)/$(LAST)/$(TOP).spef PENDING=signoff/pending \
 	    $(LAYOUT) scripts/check_route.tcl || failed=1; \
 	done; \
 	test $$failed -eq 0
@@ -197,15 +209,26 @@ scan-sim-swapped: $(SCAN_NETLIST) $(SCAN_CHAINS)
 	  > $(BUILD)/scan/swapped/shift.log 2>&1; then exit 1; fi
 	grep -x 'scan shift: fail on chains 0 1' $(BUILD)/scan/swapped/shift.log
 
+# Equivalence of the last netlist with the RTL, functional mode, guided by the synthesis stages
+equiv: $(BUILD)/$(LAST)/$(TOP).v $(BUILD)/synth/$(TOP).v
+	$(EQUIV) $(BUILD)/equiv $(BUILD)/$(LAST)/$(TOP).v $(BUILD)/synth/stages $(SOURCES)
+
+# The same proof on a copy of the netlist with one output buffer made an inverter, which must fail
+equiv-bad: $(BUILD)/$(LAST)/$(TOP).v $(BUILD)/synth/$(TOP).v
+	mkdir -p $(BUILD)/equiv_bad_input
+	python3 scripts/mutate_netlist.py --port rec_data[5] $(BUILD)/$(LAST)/$(TOP).v $(BUILD)/equiv_bad_input/$(TOP).v
+	if $(EQUIV) $(BUILD)/equiv_bad $(BUILD)/equiv_bad_input/$(TOP).v $(BUILD)/synth/stages $(SOURCES); then exit 1; fi
+	grep -q 'NOT EQUIVALENT\|exit 1' $(BUILD)/equiv_bad/stdout.txt
+
 early: $(BUILD)/place/$(TOP).def
 	$(SIGNOFF) $(CONFIG) --early $<
 
-# Function checks of the sign-off: the lock, design.json, the testbench and its mutants
+# Function checks of the sign-off: the lock, design.json, the testbench, its coverage and its mutants
 signoff-function:
-	$(SIGNOFF) $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/function
+	$(SIGNOFF) $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
 # Continuous integration. Every step runs even after a failure, and the last line counts them.
-CI_STEPS := signoff-function synth place early check-floorplan scan-sim check-route
+CI_STEPS := signoff-function synth place early check-floorplan scan-sim check-route equiv
 
 ci:
 	@passed=0; failed=0; \
@@ -224,13 +247,13 @@ ci:
 CHECKS := $(BUILD)/checks
 NETLIST_synth := $(BUILD)/synth/$(TOP).v
 NETLIST_placed := $(BUILD)/place/$(TOP).v
-NETLIST_final := $(BUILD)/final/$(TOP).v
+NETLIST_final := $(BUILD)/$(LAST)/$(TOP).v
 DATABASE_placed := $(BUILD)/place/$(TOP).odb
-DATABASE_final := $(BUILD)/final/$(TOP).odb
+DATABASE_final := $(BUILD)/$(LAST)/$(TOP).odb
 SPEF_placed :=
-SPEF_final := $(BUILD)/final/$(TOP).spef
+SPEF_final := $(BUILD)/$(LAST)/$(TOP).spef
 POWER_SOURCES := $(BUILD)/floorplan/power_sources.toml
-POWER_STAGE := placed
+POWER_STAGE := final
 CLOCK_STAGE := final
 
 # Control outputs known after reset, in a four-state run from X
@@ -307,3 +330,25 @@ check-clocks:
 	  $(LAYOUT) scripts/check_clocks.tcl 2>&1 | tee $(CHECKS)/clocks/$(CLOCK_STAGE)_slow.log
 	DB=$(DATABASE_$(CLOCK_STAGE)) SPEF=$(SPEF_$(CLOCK_STAGE)) STAGE=$(CLOCK_STAGE) CORNER=fast \
 	  $(LAYOUT) scripts/check_clocks.tcl 2>&1 | tee $(CHECKS)/clocks/$(CLOCK_STAGE)_fast.log
+
+# Every own check on the last layout. Each runs even after a failure, and the last line counts them.
+OWN_CHECKS := check-floorplan scan-sim check-route equiv check-xstate check-slvt check-gating \
+  check-idle-power check-shift-ir check-clocks
+
+own-checks:
+	@passed=0; failed=0; \
+	for check in $(OWN_CHECKS); do \
+	  if $(MAKE) $$check; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "own-checks: $$check failed"; fi; \
+	done; \
+	echo "own-checks: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Sign-off: the layout from a clean checkout to GDS, the whole command on it with its figures
+# recorded in runs/signoff.csv, then the own checks. Both run even if the first fails.
+SIGNOFF_JOBS := 4
+
+signoff: $(BUILD)/$(LAST)/$(TOP).def $(BUILD)/$(LAST)/$(TOP).gds
+	status=0; \
+	$(SIGNOFF) $(CONFIG) -j $(SIGNOFF_JOBS) --record || status=1; \
+	$(MAKE) own-checks || status=1; \
+	test $$status -eq 0

@@ -72,7 +72,8 @@ set_dont_touch [lmap inst $root_muxes {get_cells [$inst getName]}]
 # Port buffers
 # Every port that switches must meet a buffer or an inverter, never logic or a register.
 # Placement buffered most ports for load and slew, and the rest get a buffer here beside their
-# pin. Clock pins are left to the tree.
+# pin. The net between port and buffer is kept, since timing repair would otherwise hang a
+# late load straight on the port again. Clock pins are left to the tree.
 set clock_pins [get_ports scan_clk*]
 foreach clock [all_clocks] {
   lappend clock_pins {*}[get_property $clock sources]
@@ -94,6 +95,7 @@ foreach bterm [$block getBTerms] {
   insert_buffer -buffer_cell $port_buffer_cell -net [get_nets [$net getName]] \
     -location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]] \
     -buffer_name port_buffer -net_name port_buffer
+  set_dont_touch [get_nets [$net getName]]
   incr port_buffers
 }
 puts "clock tree: $port_buffers ports buffered"
@@ -248,8 +250,8 @@ detailed_placement
 # Each macro clock pin gets a buffer of its own at the rows nearest to it, which drives the long
 # wire up the macro's side, and a feed buffer beside the net that it taps, ahead of the macro's
 # clock gate where it has one, so that neither wire loads the tree. The tap is a branch off the
-# root or a tree net below the top levels, whichever brings the pin nearest to the lead before
-# the mean arrival of the registers that drive the macro at the slow corner. The placement
+# root or a tree net below the top levels, whichever brings the pin nearest to its master's lead
+# before the mean arrival of the registers that drive the macro at the slow corner. The placement
 # estimate puts the long wire at about twice what extraction finds, so the lead comes out
 # larger after routing.
 set register_clock_pins {}
@@ -296,7 +298,8 @@ foreach tap $macro_taps {
   lassign [[[$root getFirstOutput] getInst] getLocation] x y
   set feed [insert_buffer -buffer_cell $macro_clock_buffer -load_pins [pin_of $hang] \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name macro_clock_feed -net_name macro_clock_feed]
-  lappend macro_buffers [list [pin_of $iterm] $root $drivers [$block findInst [get_full_name $buffer]] [$block findInst [get_full_name $feed]]]
+  set lead [dict get $macro_clock_leads [[[$iterm getInst] getMaster] getName]]
+  lappend macro_buffers [list [pin_of $iterm] $root $drivers [$block findInst [get_full_name $buffer]] [$block findInst [get_full_name $feed]] $lead]
 }
 
 # The earliest tap is a branch buffer on the root, since the mux that drives the root is too
@@ -341,9 +344,9 @@ for {set pass 0} {$pass <= $macro_tap_passes} {incr pass} {
   }
   set moves {}
   foreach tap $macro_buffers {
-    lassign $tap pin root drivers buffer feed
+    lassign $tap pin root drivers buffer feed lead
     set current [[$feed findITerm A] getNet]
-    set error [expr {[clock_arrival $pin slow] - [driver_arrival $drivers slow] + $sram_clock_lead}]
+    set error [expr {[clock_arrival $pin slow] - [driver_arrival $drivers slow] + $lead}]
     if {![dict exists $closest $feed] || abs($error) < [lindex [dict get $closest $feed] 0]} {
       dict set closest $feed [list [expr {abs($error)}] $current]
     }
@@ -375,38 +378,87 @@ if {[llength $macro_gates]} {
 }
 estimate_parasitics -placement
 
-# Register port tree
-# In the test modes one clock reaches the register port and the core, and the crossings and scan
-# links between them are timed for hold. The register port's tree gets buffers at its root
-# until its registers meet the core's mean arrival from the capture clock's pin.
+# Test clock balance
+# In the test modes one clock reaches every group and the register port, and the paths between
+# them, the scan links among them and the crossings included, are timed for hold. Group 0 takes
+# the test clock straight into its root mux, where the other groups pass a test mux first, and
+# the register port's tree is far shorter than the core's. Each gets buffers in front until its
+# registers meet the other groups' mean arrival from the capture clock's pin.
 create_clock -name capture_probe -period 10000 [get_ports scan_clk0]
 set_propagated_clock [get_clocks capture_probe]
 set_case_analysis 1 [get_ports test_mode]
 estimate_parasitics -placement
-set core_registers {}
-for {set group 0} {$group < 4} {incr group} {
-  lappend core_registers {*}[registers_below $group_root($group)]
+
+proc test_clock_arrival {registers} {
+  mean [lmap pin $registers {clock_arrival $pin slow}]
 }
-set core_arrival [mean [lmap pin $core_registers {clock_arrival $pin slow}]]
-set port_registers [registers_below $register_port_root]
-lassign [[[$register_port_root getFirstOutput] getInst] getLocation] x y
-set stages 0
-while {[set gap [expr {$core_arrival - [mean [lmap pin $port_registers {clock_arrival $pin slow}]]}]] > $register_port_tolerance} {
-  if {[incr stages] > $register_port_stages_max} {
-    error "register port tree still [format %.1f $gap] ps ahead of the core after $register_port_stages_max stages"
-  }
-  set loads {}
-  foreach iterm [$register_port_root getITerms] {
-    if {![$iterm isOutputSignal]} {
-      lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+
+# A stage that leaves the registers further from the target than before goes again.
+proc balance {label registers target loads} {
+  set stages 0
+  set gap [expr {$target - [test_clock_arrival $registers]}]
+  while {$gap > $::test_clock_tolerance} {
+    if {[incr stages] > $::test_clock_stages_max} {
+      error "$label still [format %.1f $gap] ps ahead after $::test_clock_stages_max stages"
     }
+    set box [[[lindex [uplevel #0 $loads] 0] getInst] getBBox]
+    set pins {}
+    set kept {}
+    foreach iterm [uplevel #0 $loads] {
+      set name [[$iterm getInst] getName]
+      lappend pins [get_pins $name/[[$iterm getMTerm] getName]]
+      if {[[$iterm getInst] isDoNotTouch]} {
+        lappend kept [get_cells $name]
+      }
+    }
+    if {[llength $kept]} {
+      unset_dont_touch $kept
+    }
+    set stage [insert_buffer -buffer_cell $::test_clock_delay_cell -load_pins $pins \
+      -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] -buffer_name test_clock_delay -net_name test_clock_delay]
+    detailed_placement
+    estimate_parasitics -placement
+    set after [expr {$target - [test_clock_arrival $registers]}]
+    set worse [expr {abs($after) > abs($gap)}]
+    if {$worse} {
+      set stage [[ord::get_db_block] findInst [get_full_name $stage]]
+      set input [[$stage findITerm A] getNet]
+      set output [[$stage findITerm Y] getNet]
+      foreach iterm [$output getITerms] {
+        if {![$iterm isOutputSignal]} {
+          $iterm disconnect
+          $iterm connect $input
+        }
+      }
+      odb::dbInst_destroy $stage
+      odb::dbNet_destroy $output
+      incr stages -1
+      estimate_parasitics -placement
+    } else {
+      set gap $after
+    }
+    if {[llength $kept]} {
+      set_dont_touch $kept
+    }
+    if {$worse} break
   }
-  insert_buffer -buffer_cell $register_port_delay_cell -load_pins $loads \
-    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name register_port_delay -net_name register_port_delay
-  detailed_placement
-  estimate_parasitics -placement
+  puts [format "clock tree: %s delayed by %d stages, %+.1f ps from the mean in capture" $label $stages [expr {-$gap}]]
 }
-puts [format "clock tree: register port tree delayed by %d stages, %.1f ps from the core's mean in capture" $stages $gap]
+
+proc loads_of {net} {
+  lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}
+}
+
+set group_registers {}
+for {set group 1} {$group < 4} {incr group} {
+  lappend group_registers {*}[registers_below $group_root($group)]
+}
+set group_zero_input [[[$group_root(0) getFirstOutput] getInst] findITerm A1]
+balance "group 0" [registers_below $group_root(0)] [test_clock_arrival $group_registers] [list list $group_zero_input]
+
+set core_registers [concat [registers_below $group_root(0)] $group_registers]
+balance "register port" [registers_below $register_port_root] [test_clock_arrival $core_registers] \
+  [list loads_of $register_port_root]
 delete_clock [get_clocks capture_probe]
 set_case_analysis 0 [get_ports test_mode]
 

@@ -1,7 +1,7 @@
 # Timing ECO on the routed tianguan_ccc
-# Reads IN (final database), SDC, SPEF_SLOW and SPEF_FAST from the environment and writes the
+# Reads IN (routed database), SDC, SPEF_SLOW and SPEF_FAST from the environment and writes the
 # rerouted database, without fill, to the folder OUT. The parasitics are the flow's own or those
-# of a sign-off run.
+# of a sign-off run, and SDC is the constraints of the mode to repair.
 
 source flow/settings.tcl
 set out $::env(OUT)
@@ -24,6 +24,10 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
+# The timer here infers clock gating checks at the root muxes' selects, which the sign-off does
+# not time, so they are left out before any repair would delay scan_en for them.
+set_disable_inferred_clock_gating [get_cells *clock_mux*]
+
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
@@ -37,13 +41,17 @@ foreach inst [$block getInsts] {
 }
 
 # Edits
-# The hold repair covers the test modes as after the clock tree, with scan_en free and the
-# crossings between core_clk and reg_clk checked for hold.
+# Setup is repaired in functional mode alone, since the test modes run at 10 ns and what misses
+# there is a matter of their constraints. In functional mode the hold repair covers the shift
+# paths and the crossings between core_clk and reg_clk too, as after the clock tree.
+set functional [expr {[llength [get_clocks -quiet {core_clk reg_clk}]] == 2}]
 global_route -start_incremental
-repair_timing -setup
-unset_case_analysis [get_ports scan_en]
-unset_path_exceptions -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
-unset_path_exceptions -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
+if {$functional} {
+  repair_timing -setup
+  unset_case_analysis [get_ports scan_en]
+  unset_path_exceptions -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
+  unset_path_exceptions -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
+}
 repair_timing -hold -hold_margin $eco_hold_margin
 
 # Ends that hold repair leaves behind get a buffer of their own in front of the pin.
@@ -56,9 +64,11 @@ foreach corner {fast slow} {
   }
 }
 puts "eco: $added hold buffers in front of single ends"
-set_case_analysis 0 [get_ports scan_en]
-set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
+if {$functional} {
+  set_case_analysis 0 [get_ports scan_en]
+  set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
+  set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
+}
 
 # Legalization of the new and changed cells alone
 # Every cell that the edits left as it was is locked while the others find their places.

@@ -54,7 +54,7 @@ foreach corner {slow fast} {
   }
 }
 close $report
-report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 -fields {fanout capacitance slew} -digits 1 >> $out/timing.txt
-report_checks -path_delay min -scenes fast -group_path_count 20 -endpoint_path_count 1 -digits 1 >> $out/timing.txt
+report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -fields {fanout capacitance slew} -digits 1 >> $out/timing.txt
+report_checks -path_delay min -scenes fast -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -digits 1 >> $out/timing.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.txt
 report_design_area

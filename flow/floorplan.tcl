@@ -31,18 +31,14 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Die at the planned utilization and aspect, long axis north-south
-# The die holds the aspect and the core is the die less its margin, so the width solves
-# (w - 2m)(aspect w - 2m) = core area.
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set a $aspect
-set b [expr {-2.0 * $core_margin * ($aspect + 1.0)}]
-set c [expr {4.0 * $core_margin * $core_margin - $core_target}]
-set die_width [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
+# Frozen outline
+# The core was sized once at the planned utilization and aspect, long axis north-south, and is now
+# fixed in rows and sites (settings), so that a change of the netlist no longer moves the die, the
+# macros or the bumps. The utilization that results is printed below.
 set site_width 0.054
 set row_height 0.27
-set core_width [expr {$site_width * round(($die_width - 2.0 * $core_margin) / $site_width)}]
-set core_height [expr {$row_height * round(($aspect * $die_width - 2.0 * $core_margin) / $row_height)}]
+set core_width [expr {$site_width * $core_sites}]
+set core_height [expr {$row_height * $core_rows}]
 set die_width [expr {$core_width + 2.0 * $core_margin}]
 set die_height [expr {$core_height + 2.0 * $core_margin}]
 set core_left $core_margin
@@ -131,7 +127,10 @@ place_macro -macro_name [$track_memory getName] -location [list $track_x $track_
 set record_master [$record_memory(0) getMaster]
 set record_width [expr {double([$record_master getWidth]) / $dbu}]
 set record_height [expr {double([$record_master getHeight]) / $dbu}]
-set record_x [expr {$core_right - $record_width}]
+# Their pins are reached from the vertical tracks of M5 (0.048 um pitch from 0.012 um), which meet
+# the pins when the memories' west edge stands at 0.036 um on that pitch; the edge is snapped there,
+# as far east as the core allows. Off that grid the router left 625 violations at their pins.
+set record_x [expr {0.048 * floor(($core_right - $record_width + 0.012) / 0.048) - 0.012}]
 place_macro -macro_name [$record_memory(0) getName] -orientation R0 \
   -location [list $record_x [expr {$die_centre_y - $centre_pin_gap / 2.0 - $record_height}]]
 place_macro -macro_name [$record_memory(1) getName] -orientation R0 \

@@ -34,6 +34,12 @@ lappend liberty_files $nldm/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
 lappend liberty_files $nldm/fakeram_256x128.lib $nldm/fakeregfile_64x64.lib $nldm/fakeregfile_128x64.lib
 
 # Floorplan
+# The outline is frozen: 3,931 sites by 1,267 rows give a core of 212.274 x 342.090 um and, with
+# the margin, a die of 216.594 x 346.410 um. They were sized for 56% utilization at an aspect of
+# 1.6 from the netlist of the first full sign-off run.
+# The floorplan check holds the planned utilization and aspect.
+set core_sites 3931
+set core_rows 1267
 set utilization 0.56
 set aspect 1.6
 set core_margin 2.16
@@ -78,15 +84,17 @@ set port_register_window 30.0
 # Macro clock taps
 set macro_clock_pins {clk rclk wclk}
 set macro_clock_buffer BUFx12f_ASAP7_75t_L
-set sram_clock_lead 60.0
+# The register files' clock gates take their enables straight from ports (rec_ready), which an
+# early gate would starve, so only the bin-store SRAMs run ahead of their registers.
+set macro_clock_leads {fakeram_256x128 60.0 fakeregfile_64x64 0.0 fakeregfile_128x64 0.0}
 set macro_tap_skip_levels 2
 set macro_tap_reach 250.0
 set macro_tap_passes 6
 
-# Register port tree
-set register_port_delay_cell BUFx4_ASAP7_75t_L
-set register_port_tolerance 10.0
-set register_port_stages_max 16
+# Test clock balance
+set test_clock_delay_cell BUFx4_ASAP7_75t_L
+set test_clock_tolerance 10.0
+set test_clock_stages_max 16
 
 # Global and detailed routing
 # The kit's own flow takes a quarter of every layer's tracks off for global routing.

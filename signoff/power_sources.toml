@@ -1,4 +1,4 @@
-# Bump feed points on M9, written by the power grid step for a die of 217.080 x 347.490 um
+# Bump feed points on M9, written by the power grid step for a die of 216.594 x 346.410 um
 [power]
-sources.VDD = [["M9", 25.728, 42.745], ["M9", 25.728, 46.745], ["M9", 25.728, 50.745], ["M9", 25.728, 54.745], ["M9", 31.978, 42.745], ["M9", 31.978, 46.745], ["M9", 31.978, 50.745], ["M9", 31.978, 54.745], ["M9", 38.228, 42.745], ["M9", 38.228, 46.745], ["M9", 38.228, 50.745], ["M9", 38.228, 54.745], ["M9", 25.728, 142.745], ["M9", 25.728, 146.745], ["M9", 25.728, 150.745], ["M9", 25.728, 154.745], ["M9", 31.978, 142.745], ["M9", 31.978, 146.745], ["M9", 31.978, 150.745], ["M9", 31.978, 154.745], ["M9", 38.228, 142.745], ["M9", 38.228, 146.745], ["M9", 38.228, 150.745], ["M9", 38.228, 154.745], ["M9", 25.728, 242.745], ["M9", 25.728, 246.745], ["M9", 25.728, 250.745], ["M9", 25.728, 254.745], ["M9", 31.978, 242.745], ["M9", 31.978, 246.745], ["M9", 31.978, 250.745], ["M9", 31.978, 254.745], ["M9", 38.228, 242.745], ["M9", 38.228, 246.745], ["M9", 38.228, 250.745], ["M9", 38.228, 254.745], ["M9", 75.728, 92.745], ["M9", 75.728, 96.745], ["M9", 75.728, 100.745], ["M9", 75.728, 104.745], ["M9", 81.978, 92.745], ["M9", 81.978, 96.745], ["M9", 81.978, 100.745], ["M9", 81.978, 104.745], ["M9", 88.228, 92.745], ["M9", 88.228, 96.745], ["M9", 88.228, 100.745], ["M9", 88.228, 104.745], ["M9", 75.728, 192.745], ["M9", 75.728, 196.745], ["M9", 75.728, 200.745], ["M9", 75.728, 204.745], ["M9", 81.978, 192.745], ["M9", 81.978, 196.745], ["M9", 81.978, 200.745], ["M9", 81.978, 204.745], ["M9", 88.228, 192.745], ["M9", 88.228, 196.745], ["M9", 88.228, 200.745], ["M9", 88.228, 204.745], ["M9", 75.728, 292.745], ["M9", 75.728, 296.745], ["M9", 75.728, 300.745], ["M9", 75.728, 304.745], ["M9", 81.978, 292.745], ["M9", 81.978, 296.745], ["M9", 81.978, 300.745], ["M9", 81.978, 304.745], ["M9", 88.228, 292.745], ["M9", 88.228, 296.745], ["M9", 88.228, 300.745], ["M9", 88.228, 304.745], ["M9", 125.728, 42.745], ["M9", 125.728, 46.745], ["M9", 125.728, 50.745], ["M9", 125.728, 54.745], ["M9", 131.978, 42.745], ["M9", 131.978, 46.745], ["M9", 131.978, 50.745], ["M9", 131.978, 54.745], ["M9", 138.228, 42.745], ["M9", 138.228, 46.745], ["M9", 138.228, 50.745], ["M9", 138.228, 54.745], ["M9", 125.728, 142.745], ["M9", 125.728, 146.745], ["M9", 125.728, 150.745], ["M9", 125.728, 154.745], ["M9", 131.978, 142.745], ["M9", 131.978, 146.745], ["M9", 131.978, 150.745], ["M9", 131.978, 154.745], ["M9", 138.228, 142.745], ["M9", 138.228, 146.745], ["M9", 138.228, 150.745], ["M9", 138.228, 154.745], ["M9", 125.728, 242.745], ["M9", 125.728, 246.745], ["M9", 125.728, 250.745], ["M9", 125.728, 254.745], ["M9", 131.978, 242.745], ["M9", 131.978, 246.745], ["M9", 131.978, 250.745], ["M9", 131.978, 254.745], ["M9", 138.228, 242.745], ["M9", 138.228, 246.745], ["M9", 138.228, 250.745], ["M9", 138.228, 254.745], ["M9", 175.728, 92.745], ["M9", 175.728, 96.745], ["M9", 175.728, 100.745], ["M9", 175.728, 104.745], ["M9", 181.978, 92.745], ["M9", 181.978, 96.745], ["M9", 181.978, 100.745], ["M9", 181.978, 104.745], ["M9", 188.228, 92.745], ["M9", 188.228, 96.745], ["M9", 188.228, 100.745], ["M9", 188.228, 104.745], ["M9", 175.728, 192.745], ["M9", 175.728, 196.745], ["M9", 175.728, 200.745], ["M9", 175.728, 204.745], ["M9", 181.978, 192.745], ["M9", 181.978, 196.745], ["M9", 181.978, 200.745], ["M9", 181.978, 204.745], ["M9", 188.228, 192.745], ["M9", 188.228, 196.745], ["M9", 188.228, 200.745], ["M9", 188.228, 204.745], ["M9", 175.728, 292.745], ["M9", 175.728, 296.745], ["M9", 175.728, 300.745], ["M9", 175.728, 304.745], ["M9", 181.978, 292.745], ["M9", 181.978, 296.745], ["M9", 181.978, 300.745], ["M9", 181.978, 304.745], ["M9", 188.228, 292.745], ["M9", 188.228, 296.745], ["M9", 188.228, 300.745], ["M9", 188.228, 304.745]]
-sources.VSS = [["M9", 28.853, 92.745], ["M9", 28.853, 96.745], ["M9", 28.853, 100.745], ["M9", 28.853, 104.745], ["M9", 35.103, 92.745], ["M9", 35.103, 96.745], ["M9", 35.103, 100.745], ["M9", 35.103, 104.745], ["M9", 41.353, 92.745], ["M9", 41.353, 96.745], ["M9", 41.353, 100.745], ["M9", 41.353, 104.745], ["M9", 28.853, 192.745], ["M9", 28.853, 196.745], ["M9", 28.853, 200.745], ["M9", 28.853, 204.745], ["M9", 35.103, 192.745], ["M9", 35.103, 196.745], ["M9", 35.103, 200.745], ["M9", 35.103, 204.745], ["M9", 41.353, 192.745], ["M9", 41.353, 196.745], ["M9", 41.353, 200.745], ["M9", 41.353, 204.745], ["M9", 28.853, 292.745], ["M9", 28.853, 296.745], ["M9", 28.853, 300.745], ["M9", 28.853, 304.745], ["M9", 35.103, 292.745], ["M9", 35.103, 296.745], ["M9", 35.103, 300.745], ["M9", 35.103, 304.745], ["M9", 41.353, 292.745], ["M9", 41.353, 296.745], ["M9", 41.353, 300.745], ["M9", 41.353, 304.745], ["M9", 78.853, 42.745], ["M9", 78.853, 46.745], ["M9", 78.853, 50.745], ["M9", 78.853, 54.745], ["M9", 85.103, 42.745], ["M9", 85.103, 46.745], ["M9", 85.103, 50.745], ["M9", 85.103, 54.745], ["M9", 91.353, 42.745], ["M9", 91.353, 46.745], ["M9", 91.353, 50.745], ["M9", 91.353, 54.745], ["M9", 78.853, 142.745], ["M9", 78.853, 146.745], ["M9", 78.853, 150.745], ["M9", 78.853, 154.745], ["M9", 85.103, 142.745], ["M9", 85.103, 146.745], ["M9", 85.103, 150.745], ["M9", 85.103, 154.745], ["M9", 91.353, 142.745], ["M9", 91.353, 146.745], ["M9", 91.353, 150.745], ["M9", 91.353, 154.745], ["M9", 78.853, 242.745], ["M9", 78.853, 246.745], ["M9", 78.853, 250.745], ["M9", 78.853, 254.745], ["M9", 85.103, 242.745], ["M9", 85.103, 246.745], ["M9", 85.103, 250.745], ["M9", 85.103, 254.745], ["M9", 91.353, 242.745], ["M9", 91.353, 246.745], ["M9", 91.353, 250.745], ["M9", 91.353, 254.745], ["M9", 128.853, 92.745], ["M9", 128.853, 96.745], ["M9", 128.853, 100.745], ["M9", 128.853, 104.745], ["M9", 135.103, 92.745], ["M9", 135.103, 96.745], ["M9", 135.103, 100.745], ["M9", 135.103, 104.745], ["M9", 141.353, 92.745], ["M9", 141.353, 96.745], ["M9", 141.353, 100.745], ["M9", 141.353, 104.745], ["M9", 128.853, 192.745], ["M9", 128.853, 196.745], ["M9", 128.853, 200.745], ["M9", 128.853, 204.745], ["M9", 135.103, 192.745], ["M9", 135.103, 196.745], ["M9", 135.103, 200.745], ["M9", 135.103, 204.745], ["M9", 141.353, 192.745], ["M9", 141.353, 196.745], ["M9", 141.353, 200.745], ["M9", 141.353, 204.745], ["M9", 128.853, 292.745], ["M9", 128.853, 296.745], ["M9", 128.853, 300.745], ["M9", 128.853, 304.745], ["M9", 135.103, 292.745], ["M9", 135.103, 296.745], ["M9", 135.103, 300.745], ["M9", 135.103, 304.745], ["M9", 141.353, 292.745], ["M9", 141.353, 296.745], ["M9", 141.353, 300.745], ["M9", 141.353, 304.745], ["M9", 178.853, 42.745], ["M9", 178.853, 46.745], ["M9", 178.853, 50.745], ["M9", 178.853, 54.745], ["M9", 185.103, 42.745], ["M9", 185.103, 46.745], ["M9", 185.103, 50.745], ["M9", 185.103, 54.745], ["M9", 191.353, 42.745], ["M9", 191.353, 46.745], ["M9", 191.353, 50.745], ["M9", 191.353, 54.745], ["M9", 178.853, 142.745], ["M9", 178.853, 146.745], ["M9", 178.853, 150.745], ["M9", 178.853, 154.745], ["M9", 185.103, 142.745], ["M9", 185.103, 146.745], ["M9", 185.103, 150.745], ["M9", 185.103, 154.745], ["M9", 191.353, 142.745], ["M9", 191.353, 146.745], ["M9", 191.353, 150.745], ["M9", 191.353, 154.745], ["M9", 178.853, 242.745], ["M9", 178.853, 246.745], ["M9", 178.853, 250.745], ["M9", 178.853, 254.745], ["M9", 185.103, 242.745], ["M9", 185.103, 246.745], ["M9", 185.103, 250.745], ["M9", 185.103, 254.745], ["M9", 191.353, 242.745], ["M9", 191.353, 246.745], ["M9", 191.353, 250.745], ["M9", 191.353, 254.745]]
+sources.VDD = [["M9", 25.484, 42.205], ["M9", 25.484, 46.205], ["M9", 25.484, 50.205], ["M9", 25.484, 54.205], ["M9", 31.734, 42.205], ["M9", 31.734, 46.205], ["M9", 31.734, 50.205], ["M9", 31.734, 54.205], ["M9", 37.984, 42.205], ["M9", 37.984, 46.205], ["M9", 37.984, 50.205], ["M9", 37.984, 54.205], ["M9", 25.484, 142.205], ["M9", 25.484, 146.205], ["M9", 25.484, 150.205], ["M9", 25.484, 154.205], ["M9", 31.734, 142.205], ["M9", 31.734, 146.205], ["M9", 31.734, 150.205], ["M9", 31.734, 154.205], ["M9", 37.984, 142.205], ["M9", 37.984, 146.205], ["M9", 37.984, 150.205], ["M9", 37.984, 154.205], ["M9", 25.484, 242.205], ["M9", 25.484, 246.205], ["M9", 25.484, 250.205], ["M9", 25.484, 254.205], ["M9", 31.734, 242.205], ["M9", 31.734, 246.205], ["M9", 31.734, 250.205], ["M9", 31.734, 254.205], ["M9", 37.984, 242.205], ["M9", 37.984, 246.205], ["M9", 37.984, 250.205], ["M9", 37.984, 254.205], ["M9", 75.484, 92.205], ["M9", 75.484, 96.205], ["M9", 75.484, 100.205], ["M9", 75.484, 104.205], ["M9", 81.734, 92.205], ["M9", 81.734, 96.205], ["M9", 81.734, 100.205], ["M9", 81.734, 104.205], ["M9", 87.984, 92.205], ["M9", 87.984, 96.205], ["M9", 87.984, 100.205], ["M9", 87.984, 104.205], ["M9", 75.484, 192.205], ["M9", 75.484, 196.205], ["M9", 75.484, 200.205], ["M9", 75.484, 204.205], ["M9", 81.734, 192.205], ["M9", 81.734, 196.205], ["M9", 81.734, 200.205], ["M9", 81.734, 204.205], ["M9", 87.984, 192.205], ["M9", 87.984, 196.205], ["M9", 87.984, 200.205], ["M9", 87.984, 204.205], ["M9", 75.484, 292.205], ["M9", 75.484, 296.205], ["M9", 75.484, 300.205], ["M9", 75.484, 304.205], ["M9", 81.734, 292.205], ["M9", 81.734, 296.205], ["M9", 81.734, 300.205], ["M9", 81.734, 304.205], ["M9", 87.984, 292.205], ["M9", 87.984, 296.205], ["M9", 87.984, 300.205], ["M9", 87.984, 304.205], ["M9", 125.484, 42.205], ["M9", 125.484, 46.205], ["M9", 125.484, 50.205], ["M9", 125.484, 54.205], ["M9", 131.734, 42.205], ["M9", 131.734, 46.205], ["M9", 131.734, 50.205], ["M9", 131.734, 54.205], ["M9", 137.984, 42.205], ["M9", 137.984, 46.205], ["M9", 137.984, 50.205], ["M9", 137.984, 54.205], ["M9", 125.484, 142.205], ["M9", 125.484, 146.205], ["M9", 125.484, 150.205], ["M9", 125.484, 154.205], ["M9", 131.734, 142.205], ["M9", 131.734, 146.205], ["M9", 131.734, 150.205], ["M9", 131.734, 154.205], ["M9", 137.984, 142.205], ["M9", 137.984, 146.205], ["M9", 137.984, 150.205], ["M9", 137.984, 154.205], ["M9", 125.484, 242.205], ["M9", 125.484, 246.205], ["M9", 125.484, 250.205], ["M9", 125.484, 254.205], ["M9", 131.734, 242.205], ["M9", 131.734, 246.205], ["M9", 131.734, 250.205], ["M9", 131.734, 254.205], ["M9", 137.984, 242.205], ["M9", 137.984, 246.205], ["M9", 137.984, 250.205], ["M9", 137.984, 254.205], ["M9", 175.484, 92.205], ["M9", 175.484, 96.205], ["M9", 175.484, 100.205], ["M9", 175.484, 104.205], ["M9", 181.734, 92.205], ["M9", 181.734, 96.205], ["M9", 181.734, 100.205], ["M9", 181.734, 104.205], ["M9", 187.984, 92.205], ["M9", 187.984, 96.205], ["M9", 187.984, 100.205], ["M9", 187.984, 104.205], ["M9", 175.484, 192.205], ["M9", 175.484, 196.205], ["M9", 175.484, 200.205], ["M9", 175.484, 204.205], ["M9", 181.734, 192.205], ["M9", 181.734, 196.205], ["M9", 181.734, 200.205], ["M9", 181.734, 204.205], ["M9", 187.984, 192.205], ["M9", 187.984, 196.205], ["M9", 187.984, 200.205], ["M9", 187.984, 204.205], ["M9", 175.484, 292.205], ["M9", 175.484, 296.205], ["M9", 175.484, 300.205], ["M9", 175.484, 304.205], ["M9", 181.734, 292.205], ["M9", 181.734, 296.205], ["M9", 181.734, 300.205], ["M9", 181.734, 304.205], ["M9", 187.984, 292.205], ["M9", 187.984, 296.205], ["M9", 187.984, 300.205], ["M9", 187.984, 304.205]]
+sources.VSS = [["M9", 28.609, 92.205], ["M9", 28.609, 96.205], ["M9", 28.609, 100.205], ["M9", 28.609, 104.205], ["M9", 34.859, 92.205], ["M9", 34.859, 96.205], ["M9", 34.859, 100.205], ["M9", 34.859, 104.205], ["M9", 41.109, 92.205], ["M9", 41.109, 96.205], ["M9", 41.109, 100.205], ["M9", 41.109, 104.205], ["M9", 28.609, 192.205], ["M9", 28.609, 196.205], ["M9", 28.609, 200.205], ["M9", 28.609, 204.205], ["M9", 34.859, 192.205], ["M9", 34.859, 196.205], ["M9", 34.859, 200.205], ["M9", 34.859, 204.205], ["M9", 41.109, 192.205], ["M9", 41.109, 196.205], ["M9", 41.109, 200.205], ["M9", 41.109, 204.205], ["M9", 28.609, 292.205], ["M9", 28.609, 296.205], ["M9", 28.609, 300.205], ["M9", 28.609, 304.205], ["M9", 34.859, 292.205], ["M9", 34.859, 296.205], ["M9", 34.859, 300.205], ["M9", 34.859, 304.205], ["M9", 41.109, 292.205], ["M9", 41.109, 296.205], ["M9", 41.109, 300.205], ["M9", 41.109, 304.205], ["M9", 78.609, 42.205], ["M9", 78.609, 46.205], ["M9", 78.609, 50.205], ["M9", 78.609, 54.205], ["M9", 84.859, 42.205], ["M9", 84.859, 46.205], ["M9", 84.859, 50.205], ["M9", 84.859, 54.205], ["M9", 91.109, 42.205], ["M9", 91.109, 46.205], ["M9", 91.109, 50.205], ["M9", 91.109, 54.205], ["M9", 78.609, 142.205], ["M9", 78.609, 146.205], ["M9", 78.609, 150.205], ["M9", 78.609, 154.205], ["M9", 84.859, 142.205], ["M9", 84.859, 146.205], ["M9", 84.859, 150.205], ["M9", 84.859, 154.205], ["M9", 91.109, 142.205], ["M9", 91.109, 146.205], ["M9", 91.109, 150.205], ["M9", 91.109, 154.205], ["M9", 78.609, 242.205], ["M9", 78.609, 246.205], ["M9", 78.609, 250.205], ["M9", 78.609, 254.205], ["M9", 84.859, 242.205], ["M9", 84.859, 246.205], ["M9", 84.859, 250.205], ["M9", 84.859, 254.205], ["M9", 91.109, 242.205], ["M9", 91.109, 246.205], ["M9", 91.109, 250.205], ["M9", 91.109, 254.205], ["M9", 128.609, 92.205], ["M9", 128.609, 96.205], ["M9", 128.609, 100.205], ["M9", 128.609, 104.205], ["M9", 134.859, 92.205], ["M9", 134.859, 96.205], ["M9", 134.859, 100.205], ["M9", 134.859, 104.205], ["M9", 141.109, 92.205], ["M9", 141.109, 96.205], ["M9", 141.109, 100.205], ["M9", 141.109, 104.205], ["M9", 128.609, 192.205], ["M9", 128.609, 196.205], ["M9", 128.609, 200.205], ["M9", 128.609, 204.205], ["M9", 134.859, 192.205], ["M9", 134.859, 196.205], ["M9", 134.859, 200.205], ["M9", 134.859, 204.205], ["M9", 141.109, 192.205], ["M9", 141.109, 196.205], ["M9", 141.109, 200.205], ["M9", 141.109, 204.205], ["M9", 128.609, 292.205], ["M9", 128.609, 296.205], ["M9", 128.609, 300.205], ["M9", 128.609, 304.205], ["M9", 134.859, 292.205], ["M9", 134.859, 296.205], ["M9", 134.859, 300.205], ["M9", 134.859, 304.205], ["M9", 141.109, 292.205], ["M9", 141.109, 296.205], ["M9", 141.109, 300.205], ["M9", 141.109, 304.205], ["M9", 178.609, 42.205], ["M9", 178.609, 46.205], ["M9", 178.609, 50.205], ["M9", 178.609, 54.205], ["M9", 184.859, 42.205], ["M9", 184.859, 46.205], ["M9", 184.859, 50.205], ["M9", 184.859, 54.205], ["M9", 191.109, 42.205], ["M9", 191.109, 46.205], ["M9", 191.109, 50.205], ["M9", 191.109, 54.205], ["M9", 178.609, 142.205], ["M9", 178.609, 146.205], ["M9", 178.609, 150.205], ["M9", 178.609, 154.205], ["M9", 184.859, 142.205], ["M9", 184.859, 146.205], ["M9", 184.859, 150.205], ["M9", 184.859, 154.205], ["M9", 191.109, 142.205], ["M9", 191.109, 146.205], ["M9", 191.109, 150.205], ["M9", 191.109, 154.205], ["M9", 178.609, 242.205], ["M9", 178.609, 246.205], ["M9", 178.609, 250.205], ["M9", 178.609, 254.205], ["M9", 184.859, 242.205], ["M9", 184.859, 246.205], ["M9", 184.859, 250.205], ["M9", 184.859, 254.205], ["M9", 191.109, 242.205], ["M9", 191.109, 246.205], ["M9", 191.109, 250.205], ["M9", 191.109, 254.205]]
