@@ -174,9 +174,39 @@ if {$part eq "layout"} {
   }
   set_propagated_clock [all_clocks]
   puts "read: [llength [all_clocks]] clocks in mode $mode"
+  # This timer infers a clock gating check at each root and test clock mux's select, which the
+  # sign-off does not time: the selects are test_mode, which is static, and scan_en, which the
+  # test protocol changes only in a period without clock pulses (Plan, "Clocks and modes").
+  set_disable_inferred_clock_gating [get_cells *clock_mux*]
   check [expr {![llength $::unmatched]}] "every object query of the $mode constraints finds something[expr {[llength $::unmatched] ? ": [first $::unmatched]" : ""}]"
-  # Unconstrained endpoints count as a miss unless the open items list them
+  # Unconstrained endpoints count as a miss unless each is an input bit that reads nothing (the
+  # interface's reserved bits, which the sign-off configuration lists as unread inputs) or the
+  # open items list them. The timer calls an input port that drives nothing an endpoint.
+  sta::redirect_string_begin
   set constrained [check_setup -verbose -unconstrained_endpoints]
+  set text [sta::redirect_string_end]
+  puts -nonewline $text
+  set unread {}
+  set others {}
+  if {!$constrained} {
+    foreach line [split $text "\n"] {
+      set name [string trim $line]
+      if {$name eq "" || [string match "Warning:*" $name]} continue
+      set bterm [$block findBTerm $name]
+      if {$bterm ne "NULL" && [$bterm getIoType] eq "INPUT" && \
+          ([$bterm getNet] eq "NULL" || [llength [[$bterm getNet] getITerms]] == 0)} {
+        lappend unread $name
+      } else {
+        lappend others $name
+      }
+    }
+    if {![llength $unread] && ![llength $others]} {
+      check 0 "check_setup in mode $mode failed, and its list of unconstrained endpoints could not be read"
+    }
+  }
+  if {[llength $unread]} {
+    puts "note: [llength $unread] input bits read nothing and time nothing in mode $mode: [first $unread]"
+  }
   set item tianguan_ccc:constrained:unconstrained/$mode
   set covered 0
   foreach key $listed {
@@ -184,10 +214,10 @@ if {$part eq "layout"} {
       set covered 1
     }
   }
-  if {!$constrained && $covered} {
-    puts "open: unconstrained endpoints in mode $mode (the log lists them above), listed as $item"
+  if {[llength $others] && $covered} {
+    puts "open: [llength $others] unconstrained endpoints in mode $mode ([first $others]), listed as $item"
   } else {
-    check $constrained "no unconstrained endpoint in mode $mode (the log lists any above)"
+    check [expr {![llength $others]}] "no unconstrained endpoint in mode $mode[expr {[llength $others] ? ": [first $others]" : ""}]"
   }
 
   # Slack against the open items
