@@ -141,7 +141,7 @@ $(BUILD)/eco/$(TOP).odb: $(BUILD)/eco/inputs.sha256
 	for mode in $(ECO_MODES); do \
 	  mkdir -p $(@D)/$$mode; \
 	  IN=$$database SDC=constraints/$$mode.sdc SPEF_SLOW=$(ECO_SPEF_SLOW) SPEF_FAST=$(ECO_SPEF_FAST) \
-	    OUT=$(@D)/$$mode $(LAYOUT) flow/eco.tcl 2>&1 | tee $(@D)/$$mode/eco.log; \
+	    TIGHT=$(@D)/func/setup_tight.txt OUT=$(@D)/$$mode $(LAYOUT) flow/eco.tcl 2>&1 | tee $(@D)/$$mode/eco.log; \
 	  database=$(@D)/$$mode/routed.odb; \
 	done; \
 	IN=$$database SDC=constraints/func.sdc OUT=$(@D) $(LAYOUT) flow/final.tcl 2>&1 | tee $(@D)/final.log
@@ -213,12 +213,13 @@ scan-sim-swapped: $(SCAN_NETLIST) $(SCAN_CHAINS)
 equiv: $(BUILD)/$(LAST)/$(TOP).v $(BUILD)/synth/$(TOP).v
 	$(EQUIV) $(BUILD)/equiv $(BUILD)/$(LAST)/$(TOP).v $(BUILD)/synth/stages $(SOURCES)
 
-# The same proof on a copy of the netlist with one output buffer made an inverter, which must fail
+# The same proof on a copy of the netlist in which the buffer that drives reg_rdata[0] is an
+# inverter, which must end in a difference
 equiv-bad: $(BUILD)/$(LAST)/$(TOP).v $(BUILD)/synth/$(TOP).v
 	mkdir -p $(BUILD)/equiv_bad_input
-	python3 scripts/mutate_netlist.py --port rec_data[5] $(BUILD)/$(LAST)/$(TOP).v $(BUILD)/equiv_bad_input/$(TOP).v
+	python3 scripts/mutate_netlist.py --port reg_rdata[0] $(BUILD)/$(LAST)/$(TOP).v $(BUILD)/equiv_bad_input/$(TOP).v
 	if $(EQUIV) $(BUILD)/equiv_bad $(BUILD)/equiv_bad_input/$(TOP).v $(BUILD)/synth/stages $(SOURCES); then exit 1; fi
-	grep -q 'NOT EQUIVALENT\|exit 1' $(BUILD)/equiv_bad/stdout.txt
+	grep -q 'Verdict: NOT-EQUIVALENT' $(BUILD)/equiv_bad/stdout.txt
 
 early: $(BUILD)/place/$(TOP).def
 	$(SIGNOFF) $(CONFIG) --early $<

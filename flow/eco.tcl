@@ -64,10 +64,54 @@ foreach corner {fast slow} {
   }
 }
 puts "eco: $added hold buffers in front of single ends"
+
+# Test modes: ends whose hold slack at the fast corner is under eco_test_hold_margin get a buffer
+# in front of the pin as well, since this extraction reads some hold paths up to 1.4 ps better than
+# the sign-off's. An end on the functional round's list of tight setup (TIGHT) is left as it is,
+# so that no functional path loses the buffer's delay where it cannot spare it.
+if {!$functional} {
+  set tight {}
+  if {[info exists ::env(TIGHT)]} {
+    set file [open $::env(TIGHT)]
+    foreach name [split [read $file] "\n"] {
+      if {$name ne ""} {
+        dict set tight $name 1
+      }
+    }
+    close $file
+  }
+  set guarded 0
+  set left 0
+  foreach path [find_timing_paths -path_delay min -scenes fast -slack_max $eco_test_hold_margin -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    set name [get_full_name $pin]
+    if {[llength [get_ports -quiet $name]]} continue
+    if {[dict exists $tight $name]} {
+      incr left
+      continue
+    }
+    insert_buffer -buffer_cell $eco_hold_buffer -load_pins $pin -buffer_name eco_test_hold -net_name eco_test_hold
+    incr guarded
+  }
+  puts "eco: $guarded test-mode hold buffers under [format %.1f $eco_test_hold_margin] ps, $left ends left for tight functional setup"
+}
 if {$functional} {
   set_case_analysis 0 [get_ports scan_en]
   set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
   set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
+}
+
+# The functional round lists the ends whose setup slack at the slow corner is under
+# eco_setup_guard, for the test rounds that follow.
+if {$functional} {
+  set file [open $out/setup_tight.txt w]
+  set count 0
+  foreach path [find_timing_paths -path_delay max -scenes slow -slack_max $eco_setup_guard -group_path_count 100000 -endpoint_path_count 1] {
+    puts $file [get_full_name [get_property $path endpoint]]
+    incr count
+  }
+  close $file
+  puts "eco: $count ends with setup slack under [format %.1f $eco_setup_guard] ps"
 }
 
 # Legalization of the new and changed cells alone
