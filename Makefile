@@ -10,6 +10,9 @@ TOP := tianguan_ccc
 BUILD := build
 CONFIG := signoff/$(TOP).toml
 
+# The layout that is signed off and handed over: the ECO's
+LAST := eco
+
 # Sources: the file list of design.json, else rtl/ with the package first
 ifneq ($(wildcard design.json),)
 SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -78,7 +81,11 @@ place: $(BUILD)/place/$(TOP).odb
 $(BUILD)/place/placement.png: $(BUILD)/place/$(TOP).def $(BUILD)/place/$(TOP).v flow/picture.tcl
 	NETLIST=$(BUILD)/place/$(TOP).v DEF=$(BUILD)/place/$(TOP).def IMAGE=$@ $(PICTURE) flow/picture.tcl
 
-picture: $(BUILD)/place/placement.png
+# Picture of the final layout, routing included
+$(BUILD)/$(LAST)/layout.png: $(BUILD)/$(LAST)/$(TOP).def $(BUILD)/$(LAST)/$(TOP).v flow/picture.tcl
+	NETLIST=$(BUILD)/$(LAST)/$(TOP).v DEF=$(BUILD)/$(LAST)/$(TOP).def IMAGE=$@ $(PICTURE) flow/picture.tcl
+
+picture: $(BUILD)/place/placement.png $(BUILD)/$(LAST)/layout.png
 
 # Clock tree
 $(BUILD)/cts/inputs.sha256: STAGE_INPUTS = $(BUILD)/place/$(TOP).odb $(CONSTRAINTS) $(SETTINGS) flow/cts.tcl
@@ -149,8 +156,7 @@ $(BUILD)/eco/$(TOP).odb: $(BUILD)/eco/inputs.sha256
 $(BUILD)/eco/$(TOP).def $(BUILD)/eco/$(TOP).v $(BUILD)/eco/$(TOP).spef: $(BUILD)/eco/$(TOP).odb
 $(BUILD)/eco/$(lastword $(ECO_MODES))/drc.rpt: $(BUILD)/eco/$(TOP).odb
 
-# The layout that is signed off and handed over: the ECO's, with the router report of its last round
-LAST := eco
+# The router report of the ECO's last round
 LAST_DRC := $(BUILD)/eco/$(lastword $(ECO_MODES))/drc.rpt
 
 eco: $(BUILD)/eco/$(TOP).odb $(BUILD)/eco/$(TOP).gds

@@ -107,8 +107,10 @@ the testbench run, sign-off check or flow run that covers the case.
        before capture and one after. Capture mode times ``scan_en`` as an
        input, and each group's scan pins are budgeted against that group's
        shift clock (Plan, "Clocks and modes").
-     - Scan shift simulation (``make scan-sim``) using this protocol, and
-       sign-off timing in capture mode (not yet run on a routed design).
+     - Scan shift simulation (``make scan-sim``) using this protocol, with
+       the functional inputs changing at random during shift, and sign-off
+       timing in shift and capture mode on the final layout (run
+       signoff-2: shift hold +3.2 ps, capture hold +0.9 ps at FF).
    * - L5
      - A threshold write landing between two batches of one event gave that
        event two configurations.
@@ -200,7 +202,8 @@ the testbench run, sign-off check or flow run that covers the case.
        modes").
      - Testbench run ``test=test_clocks`` (the design clocked from
        ``scan_clk0`` in the capture configuration) and sign-off hold in
-       capture mode at FF (not yet run on a routed design).
+       capture mode at FF on the final layout (run signoff-2: +0.9 ps, after
+       the ECO's capture round).
    * - S4
      - Short batches could miss the record deadline. This was hidden
        because the empty search at the end of a batch counted as its last

@@ -9,17 +9,17 @@ register port and the test pins come in on the south edge. Signals route on
 M2 to M7 (M1 holds the cells' own pins and rails), and M8 and M9 carry only
 the supply mesh under the bumps.
 
-The figures below come from the current netlist. The floorplan step works
-them out again from the synthesized netlist on every run, so they follow the
-RTL.
+The outline is frozen in rows and sites (flow settings), so a change of the
+netlist no longer moves the die, the macros or the bumps.
 
 Die and core
 ------------
 
-The core is sized for 56% utilization of the synthesized cells plus the
-macros, before scan, taps, tie cells and repair buffers. The die keeps an
-aspect of 1.6, and the core is the die less a margin of 2.16 um (eight rows)
-on every side.
+The core was sized once, from the netlist of the first full sign-off run,
+for 56% utilization of the synthesized cells plus the macros, before scan,
+taps, tie cells and repair buffers, at an aspect of 1.6. The core is the die
+less a margin of 2.16 um (eight rows) on every side. The figures below are
+those of that netlist (floorplan step of the sign-off layout).
 
 .. list-table::
    :header-rows: 1
@@ -27,17 +27,18 @@ on every side.
    * - Item
      - Value
    * - synthesized standard cells
-     - 20,828 um2
+     - 14,602 um2
    * - macros: 18 x fakeram_256x128, fakeregfile_64x64, 2 x fakeregfile_128x64
      - 26,077 um2 (18 x 1,404.5 + 234.1 + 2 x 280.9)
-   * - core area, (20,828 + 26,077) / 0.56
-     - 83,759 um2
-   * - die, from (w - 4.32)(1.6 w - 4.32) = core area
-     - 232.308 x 371.790 um
-   * - core
-     - 227.988 x 367.470 um
-   * - utilization after placement, with scan flops, taps and tie cells
-     - 61.3%
+   * - core, 3,931 sites by 1,267 rows
+     - 212.274 x 342.090 um, 72,617 um2
+   * - die
+     - 216.594 x 346.410 um, 75,030 um2
+   * - utilization at the floorplan
+     - 56.0%
+   * - utilization of the final layout, with scan flops, clock tree, repair
+       and hold buffers, taps and tie cells
+     - 62%
 
 Widths are rounded to the 0.054 um site and heights to the 0.27 um row.
 
@@ -64,20 +65,21 @@ are flush with the west edge.
      - 84 um and a 2 um halo
      - u_bank_g0_p0 to u_bank_g0_p8, west to east
    * - middle
-     - 195.5 um
+     - 170.1 um
      - bank slices, lane halves, scheduler, window and claim unit, bin writer, track store, register port, record writer
    * - south
      - 84 um and a 2 um halo
      - u_bank_g1_p0 to u_bank_g1_p8, west to east
 
 The channel width is what the core leaves beside the nine banks, shared by
-the five channels: (227.99 - 9 x 16.72) / 5 = 15.50 um, or 15.46 um on the
+the five channels: (212.274 - 9 x 16.72) / 5 = 12.36 um, or 12.336 um on the
 0.048 um track. The floor is 8 um. A channel serves two banks, 2 x 267 = 534
 pins, which leave on M4 and turn onto the vertical layers. M3, M5 and M7 give
 27.8, 20.8 and 15.6 tracks a micron, so an 8 um channel holds about 510
 vertical tracks and the rest must climb over the banks, which block only M1
-to M4. At 15.46 um there are about 990 tracks, enough for every pin and
-the supply straps. A narrower channel
+to M4. At 12.336 um there are about 790 tracks, enough for every pin and
+the supply straps; the sign-off layout routes with no router violation. A
+narrower channel
 would also leave a strip of rows at the end of each bank row, far from
 everything, into which global placement drifts logic; one such strip cost
 about 400 ps on a bank slice's total path in a trial. Channels are blocked
@@ -87,7 +89,9 @@ gets no tap.
 The track memory sits in the middle of the die just north of the south band,
 beside the track pins. The two record memories stand on the east edge, one
 above and one below its centre, with a 4 um gap between them for core_clk and
-core_rst_n. Every macro is found by its master and its instance path, never
+core_rst_n. Their west edge, where their pins are, stands on the vertical
+M5 track grid; off it, the router left about 625 violations at their pins.
+Every macro is found by its master and its instance path, never
 by a fixed list of places.
 
 Pins

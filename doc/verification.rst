@@ -447,6 +447,33 @@ all eleven runs:
        slice reset lasts at least two edges, so a stale ``threshold_valid``
        never reaches the SRAM.
 
+Equivalence
+-----------
+
+``make equiv`` proves the netlist of the last layout (after the ECO: scan
+chains, clock tree, hold buffers and resizing included) equal to the RTL with
+the equivalence tool, guided by the inner stages that synthesis writes. The
+reference is the RTL as synthesis reads it, with the macros compared at their
+pins. ``scan_en`` and ``test_mode`` are held at 0, so the claim covers
+functional mode only; ``scan_out`` stays compared, since the RTL ties it low
+and the netlist gates it with ``test_mode``. The registers are not paired by
+name (the reference names its word registers by cell), so the proof is of
+the settled kind: both designs agree a few clocks after any start. Glitches on
+clocks and resets are not looked for, since six clocks reach the design. The
+sign-off command runs an equivalence check of its own as well. ``make
+equiv-bad`` runs the same proof on a copy of the netlist in which the buffer
+that drives ``reg_rdata[0]`` is an inverter, and passes only if the tool
+finds the difference. It did, at ``reg_rdata[0]`` four clocks into a trace,
+in 2 minutes 22 seconds. A first bad copy, with the inverter that drives
+``rec_data[5]`` made a buffer, ended with no answer after 14 minutes (the
+tool found no relation between the registers), because that port's net also
+feeds the record writer's own hold logic, so the fault changes state as well
+as the pin. The proof then fails, as an open answer must, but names no
+difference: a fault that reaches the state through an output may cost the
+tool far more than one that stays at the pin.
+
+The proof of the last netlist took 30 seconds on 8 threads.
+
 Readings of the specification
 -----------------------------
 
