@@ -24,7 +24,7 @@ CONSTRAINTS := constraints/func.sdc constraints/common.tcl
 SETTINGS := flow/settings.tcl
 
 .PHONY: all synth floorplan place picture check-floorplan early ci scan-sim scan-sim-swapped signoff-function \
-  cts route final gds eco views check-route equiv equiv-bad signoff own-checks
+  cts route final gds eco views check-route equiv equiv-bad signoff own-checks doc-images
 
 all: place
 
@@ -86,6 +86,11 @@ $(BUILD)/$(LAST)/layout.png: $(BUILD)/$(LAST)/$(TOP).def $(BUILD)/$(LAST)/$(TOP)
 	NETLIST=$(BUILD)/$(LAST)/$(TOP).v DEF=$(BUILD)/$(LAST)/$(TOP).def IMAGE=$@ $(PICTURE) flow/picture.tcl
 
 picture: $(BUILD)/place/placement.png $(BUILD)/$(LAST)/layout.png
+
+# The final layout's picture in doc/images, reduced to 500 pixels wide and 64 colours for the
+# repository
+doc-images: $(BUILD)/$(LAST)/layout.png
+	convert $< -resize 500x -colors 64 doc/images/layout.png
 
 # Clock tree
 $(BUILD)/cts/inputs.sha256: STAGE_INPUTS = $(BUILD)/place/$(TOP).odb $(CONSTRAINTS) $(SETTINGS) flow/cts.tcl
