@@ -254,7 +254,7 @@ ci:
 # The targets that the sign-off does not measure, on the netlists and databases of these stages.
 # POWER_STAGE picks the layout for the idle power and shift drop checks, CLOCK_STAGE the one for
 # the clock check.
-.PHONY: check-xstate check-slvt check-gating check-idle-power check-shift-ir check-clocks
+.PHONY: check-xstate check-slvt check-gating check-idle-power check-shift-ir check-clocks check-views check-views-bad
 
 CHECKS := $(BUILD)/checks
 NETLIST_synth := $(BUILD)/synth/$(TOP).v
@@ -343,9 +343,24 @@ check-clocks:
 	DB=$(DATABASE_$(CLOCK_STAGE)) SPEF=$(SPEF_$(CLOCK_STAGE)) STAGE=$(CLOCK_STAGE) CORNER=fast \
 	  $(LAYOUT) scripts/check_clocks.tcl 2>&1 | tee $(CHECKS)/clocks/$(CLOCK_STAGE)_fast.log
 
+# Hand-off views against each other and against the final layout
+check-views: $(BUILD)/views/$(TOP).lef $(BUILD)/$(LAST)/$(TOP).def
+	python3 scripts/check_views.py $(BUILD)/views --def $(BUILD)/$(LAST)/$(TOP).def
+
+# The same check on a copy whose FF Liberty is the SS one and whose LEF misnames rec_ready, which
+# must fail on exactly those two
+check-views-bad: $(BUILD)/views/$(TOP).lef $(BUILD)/$(LAST)/$(TOP).def
+	rm -rf $(BUILD)/views_bad; cp -r $(BUILD)/views $(BUILD)/views_bad
+	cp $(BUILD)/views_bad/$(TOP)_SS.lib $(BUILD)/views_bad/$(TOP)_FF.lib
+	sed -i '0,/PIN rec_ready$$/s//PIN rec_readyX/' $(BUILD)/views_bad/$(TOP).lef
+	if python3 scripts/check_views.py $(BUILD)/views_bad --def $(BUILD)/$(LAST)/$(TOP).def > $(BUILD)/views_bad/check.log; then exit 1; fi
+	test $$(grep -c '^FAIL' $(BUILD)/views_bad/check.log) -eq 2
+	grep -q "^FAIL: LEF pins equal the netlist's .* (missing \['rec_ready'\]" $(BUILD)/views_bad/check.log
+	grep -q '^FAIL: each corner has its own delays' $(BUILD)/views_bad/check.log
+
 # Every own check on the last layout. Each runs even after a failure, and the last line counts them.
 OWN_CHECKS := check-floorplan scan-sim check-route equiv check-xstate check-slvt check-gating \
-  check-idle-power check-shift-ir check-clocks
+  check-idle-power check-shift-ir check-clocks check-views
 
 own-checks:
 	@passed=0; failed=0; \
