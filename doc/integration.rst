@@ -1,7 +1,8 @@
 Integration
 ===========
 
-``tianguan_ccc`` is one flat hard block of about 212 um by 340 um, long axis
+``tianguan_ccc`` is one flat hard block of 216.594 um by 346.410 um (75,030
+um2; frozen outline), long axis
 north-south, with 21 SRAM macros inside. The ASIC carries six of them, one
 per 60-degree phi sector. Each one takes bins from the unpacker on its west
 edge and tracks from the track matcher across the die on its south edge, and
@@ -282,8 +283,15 @@ Hand-off views
 
 ``make views`` builds the views from the routed block and writes them into
 the build folder (``build/``), outside the checkout. None of them is
-committed. Until sign-off passes they come from the best routed database, and
-the README says that the block is not signed off.
+committed. They come from the final layout (after the ECO); until sign-off
+passes, the README says that the block is not signed off. Each Liberty
+corner and each mode's SDC is written in a session of its own, since with
+several corners loaded the fast view would get the slow clock-to-output and
+hide hold misses at the chip level. ``make check-views`` checks them against
+each other and against the layout: every view present, the LEF macro of the
+die's size with the netlist's pins, one cell per Liberty corner with an arc
+to every switching output and delays falling from SS to TT to FF, and each
+mode's clocks and port delays.
 
 .. list-table::
    :header-rows: 1

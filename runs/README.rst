@@ -114,5 +114,49 @@ Records of the deciding runs are beside this file.
      - 18,967
      - first route
 
+   * - signoff-1
+     - 5
+     - whole sign-off on the ECO layout
+     - +5.3 (sign-off)
+     - 0
+     - -0.95 (capture, FF)
+     - 
+     - 0
+     - 14,602
+     - first sign-off
+   * - eco-margin-3
+     - 5
+     - ECO, hold margin 3 ps in the test rounds
+     - -79.1
+     - -8,621.6
+     - +8.7 (FF)
+     - 
+     - 0
+     - 14,602
+     - first sign-off
+   * - eco-guard
+     - 5
+     - ECO, guarded buffers in the test rounds
+     - +9.5 (sign-off)
+     - 0
+     - +0.9 (capture, FF)
+     - 
+     - 0
+     - 14,602
+     - first sign-off
+   * - signoff-2
+     - 5
+     - whole sign-off on the layout of eco-guard
+     - +9.5 (sign-off)
+     - 0
+     - +0.9 (capture, FF)
+     - 
+     - 0
+     - 14,602
+     - first sign-off
+
+From signoff-1 on, slack is the sign-off's (its own extraction) where the
+column says so, and the layout has the frozen outline.
+
 Cell areas are the synthesized standard cells without macros (26,077 um2 of
 macros come on top). Hold is not judged before the clock tree.
