@@ -202,9 +202,9 @@ check-route: $(BUILD)/$(LAST)/$(TOP).odb $(BUILD)/$(LAST)/$(TOP).spef $(LAST_DRC
 	done; \
 	test $$failed -eq 0
 
-# Scan shift simulation through every chain, on the placed netlist unless SCAN_NETLIST names a
-# later one with the same chains
-SCAN_NETLIST := $(BUILD)/place/$(TOP).v
+# Scan shift simulation through every chain, on the final netlist (clock tree, repair and hold
+# buffers in the chains) unless SCAN_NETLIST names another with the same chains
+SCAN_NETLIST := $(BUILD)/$(LAST)/$(TOP).v
 SCAN_CHAINS := $(BUILD)/place/scan_chains.txt
 
 scan-sim: $(SCAN_NETLIST) $(SCAN_CHAINS)
