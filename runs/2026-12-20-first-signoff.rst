@@ -92,3 +92,58 @@ Own checks on the final layout
 The routed-design check was then run with the track inputs' delays taken out
 of the functional constraints, and failed on 29 unconstrained endpoints
 (``u_track_store.input_word[*]``), as it must.
+
+signoff-2
+---------
+
+The whole run on the layout of eco-guard, as committed, at six cores, with
+``--record`` (runs/signoff.csv). Excerpts of its report:
+
+.. code-block:: text
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   PASS  rebuilt      1 of 1 items passed, 0 s
+   PASS  size         2 of 2 items passed, 44 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  design       14 of 14 items passed, 72 s
+   PASS  structure    7 of 7 items passed, 73 s
+   PASS  placement    4 of 4 items passed, 134 s
+   PASS  coverage     3 of 3 items passed, 255 s
+   PASS  equiv        6 of 6 items passed, 278 s
+   PASS  crossings    9 of 9 items passed, 329 s
+   PASS  bench        19 of 19 items passed, 375 s
+   PASS  lvs          7 of 7 items passed, 659 s
+   PASS  rtl          6 of 6 items passed, 1022 s
+   PASS  grid         7 of 7 items passed, 1324 s
+   PASS  parasitics   3 of 3 items passed, 1392 s
+   PASS  electrical   19 of 19 items passed, 1392 s
+   PASS  corners      14 of 14 items passed, 1398 s
+   PASS  slack        69 of 69 items passed, 1401 s
+   PASS  power        4 of 4 items passed, 2062 s
+   PASS  gatesim      22 of 22 items passed, 2108 s
+   PASS  macros       15 of 15 items passed, 2366 s
+   PASS  ir           2 of 2 items passed, 2380 s
+   PASS  routing      6 of 6 items passed, 3476 s
+   PASS  drc          3 of 3 items passed, 3957 s
+   PASS  mutants      2 of 2 items passed, 3968 s
+   PASS  exceptions   3 of 3 items passed, 8339 s
+   PASS  clocks       27 of 27 items passed, 8341 s
+   PASS  sdc          34 of 34 items passed, 8345 s
+   PASS  constrained  26 of 26 items passed, 8351 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       21 figures were written to runs/signoff.csv, not compared
+   figures: setup_slack_ns=0.009522 hold_slack_ns=0.000886 power_mw=137.35 die_area_um2=75030
+            synth_cells=89208 cell_area_um2=18642 timed_endpoints=169050 exceptions=13
+   SIGNOFF PASS tianguan_ccc: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+The run started from commit a747861 (sign-off configuration and the empty
+pending list), on the layout that the flow of commit 41702e5 builds; no
+input of the sign-off changed in the commits after it, which touched the
+Makefile's own-check targets, scripts and documents. It took 2 hours 19
+minutes on six cores: DRC in 154 windows ended after 66 minutes, and the
+constraint audit of each mode took about an hour, capture's last. The
+mutants' survivors are the same three as before (doc/verification.rst).
+runs/signoff.csv holds its 21 recorded figures, so the next whole run is
+compared against them.
