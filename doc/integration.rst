@@ -283,8 +283,8 @@ Hand-off views
 
 ``make views`` builds the views from the routed block and writes them into
 the build folder (``build/``), outside the checkout. None of them is
-committed. They come from the final layout (after the ECO); until sign-off
-passes, the README says that the block is not signed off. Each Liberty
+committed. They come from the final layout (after the ECO), the one that
+the sign-off passed in run signoff-2 (README, "Status"). Each Liberty
 corner and each mode's SDC is written in a session of its own, since with
 several corners loaded the fast view would get the slow clock-to-output and
 hide hold misses at the chip level. ``make check-views`` checks them against
