@@ -24,7 +24,7 @@ CONSTRAINTS := constraints/func.sdc constraints/common.tcl
 SETTINGS := flow/settings.tcl
 
 .PHONY: all synth floorplan place picture check-floorplan early ci scan-sim scan-sim-swapped signoff-function \
-  cts route final gds eco views check-route equiv equiv-bad signoff own-checks doc-images
+  cts route final gds eco views check-route equiv equiv-bad signoff worst-paths own-checks doc-images
 
 all: place
 
@@ -254,7 +254,7 @@ ci:
 # The targets that the sign-off does not measure, on the netlists and databases of these stages.
 # POWER_STAGE picks the layout for the idle power and shift drop checks, CLOCK_STAGE the one for
 # the clock check.
-.PHONY: check-xstate check-slvt check-gating check-idle-power check-shift-ir check-clocks check-views check-views-bad
+.PHONY: check-xstate check-slvt check-gating check-idle-power check-shift-ir check-clocks check-clocks-bad check-views check-views-bad
 
 CHECKS := $(BUILD)/checks
 NETLIST_synth := $(BUILD)/synth/$(TOP).v
@@ -336,12 +336,31 @@ check-shift-ir:
 	  $(LAYOUT) scripts/check_shift_ir.tcl 2>&1 | tee $(SHIFT_CHECK)/ir.log
 
 # Utilization, insertion delay and skew per clock and scan group, at both corners
+# Every mode at both corners; the placed stage has only the functional tree to judge.
+CLOCK_MODES := $(if $(filter final,$(CLOCK_STAGE)),func shift capture,func)
+
 check-clocks:
 	mkdir -p $(CHECKS)/clocks
-	DB=$(DATABASE_$(CLOCK_STAGE)) SPEF=$(SPEF_$(CLOCK_STAGE)) STAGE=$(CLOCK_STAGE) CORNER=slow \
-	  $(LAYOUT) scripts/check_clocks.tcl 2>&1 | tee $(CHECKS)/clocks/$(CLOCK_STAGE)_slow.log
-	DB=$(DATABASE_$(CLOCK_STAGE)) SPEF=$(SPEF_$(CLOCK_STAGE)) STAGE=$(CLOCK_STAGE) CORNER=fast \
-	  $(LAYOUT) scripts/check_clocks.tcl 2>&1 | tee $(CHECKS)/clocks/$(CLOCK_STAGE)_fast.log
+	for mode in $(CLOCK_MODES); do \
+	  for corner in slow fast; do \
+	    DB=$(DATABASE_$(CLOCK_STAGE)) SPEF=$(SPEF_$(CLOCK_STAGE)) STAGE=$(CLOCK_STAGE) CORNER=$$corner MODE=$$mode \
+	      $(LAYOUT) scripts/check_clocks.tcl 2>&1 | tee $(CHECKS)/clocks/$(CLOCK_STAGE)_$${mode}_$$corner.log; \
+	  done; \
+	done
+
+# The shift constraints without the cut at the test clock muxes must fail: shift_clk0 then
+# reaches every group.
+check-clocks-bad:
+	mkdir -p $(CHECKS)/clocks_bad/constraints
+	sed -e '/^set_disable_timing .*test_clock_muxes/d' constraints/shift.sdc > $(CHECKS)/clocks_bad/constraints/shift.sdc
+	! grep -q set_disable_timing $(CHECKS)/clocks_bad/constraints/shift.sdc
+	if DB=$(DATABASE_$(CLOCK_STAGE)) SPEF=$(SPEF_$(CLOCK_STAGE)) STAGE=$(CLOCK_STAGE) CORNER=slow MODE=shift \
+	    SDC_DIR=$(CHECKS)/clocks_bad/constraints \
+	    $(LAYOUT) scripts/check_clocks.tcl > $(CHECKS)/clocks_bad/shift_slow.log 2>&1; then \
+	  echo "clocks: the check passed without the cut at the test clock muxes"; exit 1; \
+	fi
+	grep -q 'clocks: fail, shift_clk0 reaches' $(CHECKS)/clocks_bad/shift_slow.log
+	echo "clocks: fails as it must without the cut ($(CHECKS)/clocks_bad/shift_slow.log)"
 
 # Hand-off views against each other and against the final layout
 check-views: $(BUILD)/views/$(TOP).lef $(BUILD)/$(LAST)/$(TOP).def
@@ -358,6 +377,13 @@ check-views-bad: $(BUILD)/views/$(TOP).lef $(BUILD)/$(LAST)/$(TOP).def
 	grep -q "^FAIL: LEF pins equal the netlist's .* (missing \['rec_ready'\]" $(BUILD)/views_bad/check.log
 	grep -q '^FAIL: each corner has its own delays' $(BUILD)/views_bad/check.log
 
+# Worst setup and hold path of every mode and corner of the last sign-off run, and the
+# functional setup slack at SS
+worst-paths:
+	mkdir -p $(CHECKS)
+	python3 scripts/worst_paths.py $(SIGNOFF_OUT) --name "the sign-off run in $(SIGNOFF_OUT)" > $(CHECKS)/worst_paths.rst
+	echo "worst paths: $(CHECKS)/worst_paths.rst"
+
 # Every own check on the last layout. Each runs even after a failure, and the last line counts them.
 OWN_CHECKS := check-floorplan scan-sim check-route equiv check-xstate check-slvt check-gating \
   check-idle-power check-shift-ir check-clocks check-views
@@ -370,12 +396,16 @@ own-checks:
 	echo "own-checks: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Sign-off: the layout from a clean checkout to GDS, the whole command on it with its figures
-# recorded in runs/signoff.csv, then the own checks. Both run even if the first fails.
+# Sign-off: the layout from a clean checkout to GDS, the whole command on it, its worst paths,
+# then the own checks. All run even if one fails. The command compares its main figures with
+# runs/signoff.csv; after a change that moves them, RECORD=1 writes them there instead.
 SIGNOFF_JOBS := 4
+SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)
+RECORD :=
 
 signoff: $(BUILD)/$(LAST)/$(TOP).def $(BUILD)/$(LAST)/$(TOP).gds
 	status=0; \
-	$(SIGNOFF) $(CONFIG) -j $(SIGNOFF_JOBS) --record || status=1; \
+	$(SIGNOFF) $(CONFIG) -j $(SIGNOFF_JOBS) $(if $(RECORD),--record) || status=1; \
+	$(MAKE) worst-paths || status=1; \
 	$(MAKE) own-checks || status=1; \
 	test $$status -eq 0

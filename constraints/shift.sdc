@@ -17,6 +17,17 @@ set_case_analysis 1 [get_ports scan_en]
 
 source constraints/common.tcl
 
+# The AO22 in each clock mux has no select condition on its arcs, so the timer would pass
+# shift_clk0 through the test clock muxes of groups 1 to 3 and of the register port as well as
+# their own scan clock. With scan_en high each of them selects input A1, so the unselected
+# scan_clk0 input (B1) is cut. The root muxes need nothing: their other input is core_clk or
+# reg_clk, which carry no clock in shift.
+set test_clock_muxes [get_cells -hierarchical *u_test_clock_mux*.u_mux -filter "ref_name == AO22x2_ASAP7_75t_L"]
+if {[llength $test_clock_muxes] != 4} {
+  error "shift.sdc: expected 4 test clock muxes, found [llength $test_clock_muxes]"
+}
+set_disable_timing -from B1 -to Y $test_clock_muxes
+
 # Tester budgets, each port against the shift clock of the group that its registers belong to
 source /opt/signoff/sdc.tcl
 set group_inputs(0) [concat $test_inputs $bin_inputs]

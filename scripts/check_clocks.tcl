@@ -1,11 +1,19 @@
 # Utilization, clock insertion delay and skew of a database with its clock tree, per clock and
 # per scan group
-# Reads DB, CORNER (slow or fast) and STAGE from the environment, and SPEF where the
-# database has extracted parasitics
+# Reads DB, CORNER (slow or fast), STAGE and MODE (func, shift or capture; func if unset) from the
+# environment, and SPEF where the database has extracted parasitics
 
 source flow/settings.tcl
 set corner $::env(CORNER)
 set stage $::env(STAGE)
+set mode func
+if {[info exists ::env(MODE)] && $::env(MODE) ne ""} {
+  set mode $::env(MODE)
+}
+if {$mode ni {func shift capture}} {
+  puts "clocks: fail, no mode named $mode"
+  exit 1
+}
 set_thread_count 4
 
 if {$corner eq "slow"} {
@@ -25,7 +33,19 @@ if {![file exists $::env(DB)]} {
 }
 read_db $::env(DB)
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+# SDC_DIR gives other constraints, for the check's own bad case
+set constraints constraints
+if {[info exists ::env(SDC_DIR)] && $::env(SDC_DIR) ne ""} {
+  set constraints $::env(SDC_DIR)
+}
+read_sdc $constraints/$mode.sdc
+
+# In capture, scan_en is a timed input that reaches the clock muxes' selects, so the clock pins
+# would also carry its data arrival. The capture pulse comes while scan_en is low, so it is held
+# at 0 here and the pins show the capture clock alone.
+if {$mode eq "capture"} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
@@ -35,7 +55,7 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   estimate_parasitics -placement
   set parasitics "placement estimates"
 }
-puts "clocks: read $::env(DB) at the $corner corner with $parasitics"
+puts "clocks: read $::env(DB) in $mode mode at the $corner corner with $parasitics"
 
 set block [ord::get_db_block]
 set failed 0
@@ -147,10 +167,18 @@ proc summary {latencies} {
   list [llength $sorted] [lindex $sorted 0] $mean [lindex $sorted end] [expr {[lindex $sorted end] - [lindex $sorted 0]}]
 }
 
-# Insertion delay of each register clock pin, midway between its early and late arrival
+# Insertion delay of each register clock pin, midway between its early and late arrival, counted
+# from the clock's edge at its source pin
 puts "clocks: insertion delay at register clock pins, midway between early and late arrival (ps)"
+set shift_arrival [dict create]
 foreach clock [all_clocks] {
   set name [get_name $clock]
+  set source [lindex [get_property $clock sources] 0]
+  set edge [get_property $source arrival_max_rise]
+  if {$edge eq "" || abs($edge) > 1e6} {
+    puts "clocks: fail, no edge of $name at its source"
+    exit 1
+  }
   set latencies {}
   set by_group [dict create]
   set pins {}
@@ -167,7 +195,7 @@ foreach clock [all_clocks] {
       puts "clocks: fail, no clock arrival at [get_full_name $pin]"
       exit 1
     }
-    set latency [expr {($early + $late) / 2.0}]
+    set latency [expr {($early + $late) / 2.0 - $edge}]
     lappend latencies $latency
     lappend pins [get_full_name $pin] $latency
     set net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
@@ -179,10 +207,12 @@ foreach clock [all_clocks] {
   }
   lassign [summary $latencies] count low mean high skew
 
+  # The port register window is the functional clock's; in the test modes the ports have half a
+  # test period.
   set offsets {}
   set outside {}
   foreach {pin latency} $pins {
-    if {[dict exists $port_registers $pin]} {
+    if {$mode eq "func" && [dict exists $port_registers $pin]} {
       set offset [expr {$latency - $mean}]
       lappend offsets $offset
       if {abs($offset) > $port_register_window} {
@@ -195,17 +225,36 @@ foreach clock [all_clocks] {
   puts [format "FIGURE insertion_%s_%s_%s_ps %.1f" $name $corner $stage $mean]
   puts [format "FIGURE skew_%s_%s_%s_ps %.1f" $name $corner $stage $skew]
 
+  # Functional group figures keep their old names; the test clocks' carry the clock's name.
+  set prefix [expr {$mode eq "func" ? "" : "${name}_"}]
   set group_means {}
   foreach group [lsort [dict keys $by_group]] {
     lassign [summary [dict get $by_group $group]] count low group_mean high spread
     lappend group_means $group_mean
     puts [format "  group %-13s registers %6d  min %6.1f  mean %6.1f  max %6.1f  skew %5.1f" $group $count $low $group_mean $high $spread]
     if {[string is integer $group]} {
-      puts [format "FIGURE insertion_group%d_%s_%s_ps %.1f" $group $corner $stage $group_mean]
-      puts [format "FIGURE skew_group%d_%s_%s_ps %.1f" $group $corner $stage $spread]
+      puts [format "FIGURE insertion_%sgroup%d_%s_%s_ps %.1f" $prefix $group $corner $stage $group_mean]
+      puts [format "FIGURE skew_%sgroup%d_%s_%s_ps %.1f" $prefix $group $corner $stage $spread]
     } elseif {$group ne "register_port"} {
       puts "clocks: fail, $count registers of $name reach no root mux ($group)"
       set failed 1
+    }
+  }
+
+  # In shift each scan clock must reach its own group alone (the register port takes
+  # shift_clk3), or the timer is judging paths on a clock that the mux does not pass.
+  if {$mode eq "shift"} {
+    regexp {([0-3])$} $name -> own
+    set allowed [expr {$own == 3 ? [list 3 register_port] : [list $own]}]
+    foreach group [dict keys $by_group] {
+      if {$group ni $allowed} {
+        puts "clocks: fail, $name reaches [llength [dict get $by_group $group]] registers of group $group"
+        set failed 1
+      }
+    }
+    if {[dict exists $by_group $own]} {
+      lassign [summary [dict get $by_group $own]] count low group_mean
+      dict set shift_arrival $own [expr {$edge + $group_mean}]
     }
   }
 
@@ -227,6 +276,20 @@ foreach clock [all_clocks] {
         puts [format "    %+6.1f  %s" [lindex $entry 1] [lindex $entry 2]]
       }
     }
+  }
+}
+
+# Stagger between the shift groups as their registers see it: the tester's quarter period plus
+# the difference of the groups' insertion delays
+if {$mode eq "shift"} {
+  if {[dict size $shift_arrival] != 4} {
+    puts "clocks: fail, shift arrivals found for [dict size $shift_arrival] of 4 groups"
+    exit 1
+  }
+  for {set group 1} {$group < 4} {incr group} {
+    set stagger [expr {[dict get $shift_arrival $group] - [dict get $shift_arrival [expr {$group - 1}]]}]
+    puts [format "  stagger group %d to %d at the registers %.1f ps (tester %.1f ps)" [expr {$group - 1}] $group $stagger 2500.0]
+    puts [format "FIGURE shift_stagger_group%d_%s_%s_ps %.1f" $group $corner $stage $stagger]
   }
 }
 
