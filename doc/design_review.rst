@@ -2,9 +2,9 @@ Design review
 =============
 
 The plan was reviewed in two rounds of reading before any RTL was written.
-Each round was a reading by people with no part in the plan, working from the
-requirements and the plan alone. Concrete cases were worked through it step by
-step, and only faults that could be shown with a failing case were reported.
+Each round read only the requirements and the plan, and nothing of the work
+that led to the plan. Concrete cases were worked through it step by step, and
+only faults that could be shown with a failing case were reported.
 Every fix below was taken into the specification before the RTL, and no
 requirement was relaxed.
 
