@@ -362,20 +362,33 @@ check-clocks-bad:
 	grep -q 'clocks: fail, shift_clk0 reaches' $(CHECKS)/clocks_bad/shift_slow.log
 	echo "clocks: fails as it must without the cut ($(CHECKS)/clocks_bad/shift_slow.log)"
 
-# Hand-off views against each other and against the final layout
-check-views: $(BUILD)/views/$(TOP).lef $(BUILD)/$(LAST)/$(TOP).def
-	python3 scripts/check_views.py $(BUILD)/views --def $(BUILD)/$(LAST)/$(TOP).def
+# The hand-off set: views against each other and against the final layout, manifest, scan chain
+# description against the netlist, timing reports, power and the shift simulation
+check-views: $(BUILD)/handoff/MANIFEST $(BUILD)/$(LAST)/$(TOP).def
+	python3 scripts/check_views.py $(BUILD)/handoff --handoff --def $(BUILD)/$(LAST)/$(TOP).def
 
-# The same check on a copy whose FF Liberty is the SS one and whose LEF misnames rec_ready, which
-# must fail on exactly those two
-check-views-bad: $(BUILD)/views/$(TOP).lef $(BUILD)/$(LAST)/$(TOP).def
-	rm -rf $(BUILD)/views_bad; cp -r $(BUILD)/views $(BUILD)/views_bad
-	cp $(BUILD)/views_bad/$(TOP)_SS.lib $(BUILD)/views_bad/$(TOP)_FF.lib
-	sed -i '0,/PIN rec_ready$$/s//PIN rec_readyX/' $(BUILD)/views_bad/$(TOP).lef
-	if python3 scripts/check_views.py $(BUILD)/views_bad --def $(BUILD)/$(LAST)/$(TOP).def > $(BUILD)/views_bad/check.log; then exit 1; fi
-	test $$(grep -c '^FAIL' $(BUILD)/views_bad/check.log) -eq 2
-	grep -q "^FAIL: LEF pins equal the netlist's .* (missing \['rec_ready'\]" $(BUILD)/views_bad/check.log
-	grep -q '^FAIL: each corner has its own delays' $(BUILD)/views_bad/check.log
+# The same check on a copy whose FF Liberty is the SS one, whose LEF misnames rec_ready, whose
+# chain description has lost chain 5's tenth flop, which lacks the capture hold report at FF and
+# holds a file that the manifest does not list. It must fail on exactly those, and on the sizes
+# and hashes of the changed files.
+VIEWS_BAD := $(BUILD)/views_bad
+
+check-views-bad: $(BUILD)/handoff/MANIFEST $(BUILD)/$(LAST)/$(TOP).def
+	rm -rf $(VIEWS_BAD); cp -r $(BUILD)/handoff $(VIEWS_BAD)
+	cp $(VIEWS_BAD)/$(TOP)_SS.lib $(VIEWS_BAD)/$(TOP)_FF.lib
+	sed -i '0,/PIN rec_ready$$/s//PIN rec_readyX/' $(VIEWS_BAD)/$(TOP).lef
+	sed -i '/^flop 5 10 /d' $(VIEWS_BAD)/$(TOP)_scan_chains.txt
+	rm $(VIEWS_BAD)/timing/capture/FF/hold.rpt
+	echo stray > $(VIEWS_BAD)/notes.txt
+	if python3 scripts/check_views.py $(VIEWS_BAD) --handoff --def $(BUILD)/$(LAST)/$(TOP).def > $(BUILD)/views_bad.log; then exit 1; fi
+	test $$(grep -c '^FAIL' $(BUILD)/views_bad.log) -eq 7
+	grep -q "^FAIL: LEF pins equal the netlist's .* (missing \['rec_ready'\]" $(BUILD)/views_bad.log
+	grep -q '^FAIL: each corner has its own delays' $(BUILD)/views_bad.log
+	grep -q "^FAIL: the manifest lists every file .* (unlisted \['notes.txt'\])" $(BUILD)/views_bad.log
+	grep -q "^FAIL: every listed file exists .* (absent or empty \['timing/capture/FF/hold.rpt'\])" $(BUILD)/views_bad.log
+	grep -q "^FAIL: every listed file has the recorded size and hash (differ \['$(TOP).lef', '$(TOP)_FF.lib', '$(TOP)_scan_chains.txt'\])" $(BUILD)/views_bad.log
+	grep -q '^FAIL: the scan chain description agrees .* (chain 5 positions are not 1 to 734; chain 5 has 734 flops listed against 735' $(BUILD)/views_bad.log
+	grep -q '^FAIL: timing of capture at FF: .* (hold.rpt absent or empty)' $(BUILD)/views_bad.log
 
 # Worst setup and hold path of every mode and corner of the last sign-off run, and the
 # functional setup slack at SS
@@ -409,3 +422,66 @@ signoff: $(BUILD)/$(LAST)/$(TOP).def $(BUILD)/$(LAST)/$(TOP).gds
 	$(MAKE) worst-paths || status=1; \
 	$(MAKE) own-checks || status=1; \
 	test $$status -eq 0
+
+# Hand-off set
+# Everything that chip integration and test take over, from the layout that the sign-off passed:
+# the views, the scan chain description, timing reports for every mode and corner, power, the
+# shift simulation's log and the IR drop reports, with a manifest of each file's generator, the
+# run and the commit. HANDOFF_RUN names the run in the manifest.
+# HANDOFF_IR lists the IR drop reports and maps to hand over, each of which needs a rule that
+# makes it (as the shift drop check's log has below), and HANDOFF_IR_GENERATOR names the script
+# that writes them. They are copied below ir/ by their path under build/checks, less a leading
+# ir/, so that build/checks/ir/func/report.txt becomes ir/func/report.txt.
+.PHONY: handoff
+
+HANDOFF := $(BUILD)/handoff
+HANDOFF_RUN := unnamed
+HANDOFF_MODES := func shift capture
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_IR = $(SHIFT_CHECK)/ir.log
+HANDOFF_IR_GENERATOR := scripts/check_shift_ir.tcl
+
+TIMING_REPORTS := $(BUILD)/timing
+TIMING_SUMMARIES := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(TIMING_REPORTS)/$(mode)/$(corner)/summary.txt))
+CHAIN_DESCRIPTION := $(BUILD)/chains/$(TOP)_scan_chains.txt
+
+# One session for each mode and corner
+$(TIMING_REPORTS)/%/summary.txt: $(BUILD)/$(LAST)/$(TOP).odb $(BUILD)/$(LAST)/$(TOP).spef flow/timing_reports.tcl \
+  $(CONSTRAINTS) constraints/shift.sdc constraints/capture.sdc $(SETTINGS)
+	mkdir -p $(@D)
+	IN=$(BUILD)/$(LAST)/$(TOP).odb SPEF=$(BUILD)/$(LAST)/$(TOP).spef MODE=$(firstword $(subst /, ,$*)) \
+	  CORNER=$(lastword $(subst /, ,$*)) OUT=$(@D) $(LAYOUT) flow/timing_reports.tcl 2>&1 | tee $(@D)/timing.log
+
+$(CHAIN_DESCRIPTION): $(BUILD)/$(LAST)/$(TOP).v $(SCAN_CHAINS) scripts/scan_chains.py
+	python3 scripts/scan_chains.py --netlist $< --stitched $(SCAN_CHAINS) --out $@
+
+# The own checks whose outputs are handed over, run again when the layout changes
+$(POWER_CHECK)/power.log: $(NETLIST_$(POWER_STAGE)) $(DATABASE_$(POWER_STAGE))
+	$(MAKE) check-idle-power
+
+$(SHIFT_CHECK)/ir.log: $(NETLIST_$(POWER_STAGE)) $(DATABASE_$(POWER_STAGE)) $(SCAN_CHAINS)
+	$(MAKE) check-shift-ir
+
+$(BUILD)/scan/shift.log: $(SCAN_NETLIST) $(SCAN_CHAINS)
+	$(MAKE) scan-sim
+
+$(HANDOFF)/MANIFEST: $(BUILD)/views/$(TOP).lef $(CHAIN_DESCRIPTION) $(TIMING_SUMMARIES) $(POWER_CHECK)/power.log \
+  $(BUILD)/scan/shift.log $(HANDOFF_IR) scripts/handoff_manifest.py
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/power $(HANDOFF)/scan
+	cp $(addprefix $(BUILD)/views/$(TOP),.gds .lef .v .spef _SS.lib _TT.lib _FF.lib _func.sdc _shift.sdc _capture.sdc) $(HANDOFF)/
+	cp $(CHAIN_DESCRIPTION) $(HANDOFF)/
+	for summary in $(TIMING_SUMMARIES); do \
+	  folder=$(HANDOFF)/timing/$${summary#$(TIMING_REPORTS)/}; folder=$${folder%/summary.txt}; \
+	  mkdir -p $$folder; cp $$(dirname $$summary)/{summary.txt,setup.rpt,hold.rpt,clocks.txt} $$folder/; \
+	done
+	cp $(POWER_CHECK)/{full_load_power.txt,idle_power.txt,power.log} $(HANDOFF)/power/
+	cp $(BUILD)/scan/shift.log $(HANDOFF)/scan/
+	for file in $(HANDOFF_IR); do \
+	  relative=$${file#$(CHECKS)/}; copy=$(HANDOFF)/ir/$${relative#ir/}; \
+	  mkdir -p $$(dirname $$copy); cp $$file $$copy; \
+	done
+	python3 scripts/handoff_manifest.py $(HANDOFF) --run $(HANDOFF_RUN) --layout $(BUILD)/$(LAST)/$(TOP).odb \
+	  --ir-generator $(HANDOFF_IR_GENERATOR)
+
+handoff: $(HANDOFF)/MANIFEST

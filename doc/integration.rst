@@ -11,6 +11,12 @@ loads its configuration through a slow, asynchronous port on the south edge.
 The outline and pin positions given here are planning figures, and the LEF
 view is the reference.
 
+Figures from the layout name their run (runs/). The layout is the one that
+the sign-off passed in run signoff-2. The timing figures of this page come
+from the hand-off reports of run handoff-1 on that layout, which use the
+flow's own extraction and so differ from the sign-off's by a few ps
+(runs/2026-12-21-handoff.rst).
+
 Neighbours
 ----------
 
@@ -20,7 +26,7 @@ The block meets timing with the rest. Budgets count from the mean clock
 arrival at the block's registers, and the port registers sit within 30 ps of
 that mean, so the chip's tree should balance each neighbour's registers
 against the block's registers, not against its clock pin. Every port is timed
-with a BUFx4 driver and a 5 fF load.
+with a BUFx4 driver and a 5 fF load, and every minimum delay is 0.
 
 .. list-table::
    :header-rows: 1
@@ -56,6 +62,73 @@ with a BUFx4 driver and a 5 fF load.
      - ``scan_*``, ``test_mode``
      - 50%, 5 ns
      - test clock
+
+Budgets by mode
+~~~~~~~~~~~~~~~
+
+The test modes reuse the functional ports, so each port has a budget in
+every mode. In shift each port counts against the shift clock of the scan
+group whose registers it meets. In capture every port counts against
+``capture_clk`` on ``scan_clk0``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 22 21 21
+
+   * - Edge
+     - Ports
+     - func
+     - shift
+     - capture
+   * - west
+     - ``bin0_*``, ``bin1_*``
+     - 277 ps, ``core_clk``
+     - 5 ns, ``shift_clk0``
+     - 5 ns
+   * - east
+     - ``rec_*``
+     - 312 ps, ``core_clk``
+     - 5 ns, ``shift_clk1``
+     - 5 ns
+   * - east
+     - ``core_rst_n``
+     - at most 693 ps to every register, no hold check
+     - 5 ns, ``shift_clk1``
+     - 5 ns
+   * - south
+     - ``trk_*``
+     - 347 ps, ``core_clk``
+     - 5 ns, ``shift_clk1``
+     - 5 ns
+   * - south
+     - ``reg_*``
+     - 5 ns, ``reg_clk``
+     - 5 ns, ``shift_clk3``
+     - 5 ns
+   * - south
+     - ``reg_rst_n``
+     - at most 10 ns to every register, no hold check
+     - 5 ns, ``shift_clk3``
+     - 5 ns
+   * - south
+     - ``scan_in[8g+i]``, ``scan_out[8g+i]``
+     - ``scan_in`` 347 ps against ``core_clk``, ``scan_out`` held low
+     - 5 ns, ``shift_clk<g>``
+     - 5 ns
+   * - south
+     - ``test_mode``, ``scan_en``
+     - held at 0
+     - held at 1
+     - ``test_mode`` held at 1, ``scan_en`` 5 ns
+   * - south
+     - ``scan_clk1`` to ``scan_clk3``
+     - not used
+     - clocks
+     - data, 5 ns
+
+In shift, ``rec_ready`` has no setup check against ``shift_clk3``, because
+scan_en holds every flop on its scan input. The constraints of each mode come
+with the views.
 
 Unpacker
 ~~~~~~~~
@@ -100,11 +173,27 @@ Register master
 ~~~~~~~~~~~~~~~
 
 The register port runs on ``reg_clk`` (100 MHz), which is asynchronous to the
-core, with a four-phase request and acknowledge. The master holds ``reg_we``,
-``reg_addr`` and ``reg_wdata`` with ``reg_req`` until ``reg_ack`` rises, and
-starts a new request only once ``reg_ack`` is low again. ``reg_req`` must be
+core, with a four-phase request and acknowledge on ``reg_clk`` edges:
+
+1. The master sets ``reg_we``, ``reg_addr`` and ``reg_wdata`` and raises
+   ``reg_req``, and holds all four until ``reg_ack`` rises.
+2. For a read, ``reg_rdata`` is valid from the edge at which ``reg_ack``
+   rises until ``reg_ack`` falls.
+3. The master lowers ``reg_req``, and ``reg_ack`` falls afterwards.
+4. A new request may start once ``reg_ack`` is low.
+
+A request takes about three ``reg_clk`` periods plus the core side's own
+wait, which is long for a ``MASK`` or ``THRESHOLD`` write during traffic (see
+Configuration). Addresses are word addresses, an address outside the map
+reads 0, ignores writes and is still acknowledged, and ``reg_req`` must be
 low while ``reg_rst_n`` is low. The register map is in Interface, section
 "Register port".
+
+Inside the block the request and done flags cross between the two clocks
+through two-flop synchronizers, while address, data and read data are held
+by the handshake. The constraints bound every path between ``reg_clk`` and
+``core_clk`` to one core period, so the port needs nothing from the chip's
+tree beyond its own budget.
 
 Resets
 ------
@@ -112,7 +201,11 @@ Resets
 Both resets are active low and can be asserted asynchronously. The logic
 behind each pin leaves reset at the third edge of its own clock after the pin
 rises. The clocks must run during reset, because the reset reaches the logic
-through registers. A power-on sequence is:
+through registers. ``bin0_ready``, ``bin1_ready``, ``trk_ready`` and
+``rec_valid`` fall as soon as ``core_rst_n`` falls, and ``reg_ack`` as soon
+as ``reg_rst_n`` falls, without a clock edge. They rise again no earlier than
+the fourth edge after the pin rises, so the first transfer can happen at the
+fifth edge (Interface, section "Resets"). A power-on sequence is:
 
 .. list-table::
    :header-rows: 1
@@ -131,11 +224,12 @@ through registers. A power-on sequence is:
    * - 5
      - Start traffic.
 
-A core reset clears the counters and restores the window table and the
+A core reset alone clears the counters and restores the window table and the
 thresholds to their reset values, so software must load them again after
 every core reset. It also empties the bin store, the track store and the
 record path. While the core is in reset, ``bin*_ready`` and ``trk_ready`` are
-low and ``rec_valid`` is low. A core reset can fall between the two beats of
+low, ``rec_valid`` is low, and a register request waits without ``reg_ack``
+until the core has left reset. A core reset can fall between the two beats of
 a record, so the consumer should drop a record whose second beat has not come
 when the block is reset.
 
@@ -162,9 +256,11 @@ A source that sends no marker loses its next event. The event tags then
 realign the block within that event, and the loss shows in ``BIN_RESYNC``,
 ``BIN_DROPPED`` or ``TRK_DROPPED``.
 
-A register port reset alone leaves the core, its configuration and its
-traffic running. A request in progress is abandoned, and a configuration
-write that had not taken effect never does, so software must repeat it.
+A register port reset alone clears only the port's own logic, so ``reg_ack``
+is low. The core, its configuration and its traffic carry on. A request in
+progress is abandoned by the core side when it sees ``reg_req`` fall, and a
+configuration write that had not taken effect by then never does, so
+software must repeat it.
 
 Configuration
 -------------
@@ -202,14 +298,102 @@ streams are held at the next event's first beat meanwhile. So the write waits
 for as long as stored events wait for their tracks or for ``rec_ready``.
 ``STATUS`` bit 0 shows when the bin store is empty.
 
-Test mode
----------
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Clock pin
+     - Hookup
+   * - ``core_clk``
+     - Pin at the centre of the east edge, 1.443 GHz. The block is timed at SS (0.63 V, 100 C) and FF with 25 ps of setup and 8 ps of hold uncertainty and 5% OCV.
+   * - ``reg_clk``
+     - South edge, 100 MHz, asynchronous to ``core_clk``.
+   * - ``scan_clk0`` to ``scan_clk3``
+     - South edge, 100 MHz, used in test only.
+
+The ``core_clk`` pin is placed at the east edge so that the trunk to the
+tree root, at the centre of the die, never crosses a bank row. The chip
+should bring the core clock to that pin.
+
+The insertion delay below runs from the clock pin to the clock pins of the
+block's registers, midway between early and late arrival with the 5%
+derates. The chip's tree balances against the mean. Spread is the largest
+less the smallest insertion over all registers of the clock. The memories'
+clock pins are tapped ahead of the registers on purpose, by up to 60 ps at
+the bank SRAMs, and are left out. Each corner was timed in a session of its
+own (run handoff-1).
+
+.. list-table:: Insertion delay at the registers, mean (spread), ps
+   :header-rows: 1
+   :widths: 16 16 12 18 18 18
+
+   * - Mode
+     - Clock
+     - Registers
+     - SS
+     - TT
+     - FF
+   * - func
+     - ``core_clk``
+     - 23,509
+     - 342.1 (50.0)
+     - 252.0 (39.1)
+     - 201.3 (34.4)
+   * - func
+     - ``reg_clk``
+     - 77
+     - 373.8 (3.2)
+     - 277.8 (2.8)
+     - 221.6 (2.7)
+   * - shift
+     - ``shift_clk0``
+     - 5,876
+     - 390.7 (22.6)
+     - 287.2 (20.0)
+     - 229.4 (19.0)
+   * - shift
+     - ``shift_clk1``
+     - 5,888
+     - 401.9 (24.9)
+     - 293.4 (19.8)
+     - 233.5 (17.8)
+   * - shift
+     - ``shift_clk2``
+     - 5,879
+     - 413.3 (29.6)
+     - 304.6 (23.2)
+     - 244.3 (20.2)
+   * - shift
+     - ``shift_clk3``
+     - 5,943
+     - 376.4 (28.9)
+     - 274.6 (27.3)
+     - 218.1 (24.7)
+   * - capture
+     - ``capture_clk``
+     - 23,586
+     - 391.4 (58.8)
+     - 287.1 (46.3)
+     - 228.6 (39.2)
+
+The test clocks pass the clock muxes, which the timer crosses on every input
+whatever the select. For the shift and capture rows the report cuts the
+muxes' unselected inputs, so that each register sees only the clock that its
+mux passes in that mode. The register counts include the eight flops of the
+reset, request and done synchronizers, which are in no chain.
+
+Test
+----
 
 In functional operation ``test_mode`` and ``scan_en`` are tied low, the scan
 clocks are ignored and ``scan_out`` stays low. In test, ``test_mode`` is held
 high, and the 32 chains form four scan groups of eight. Chain ``c`` belongs to
 group ``c / 8``, and group ``g`` shifts on ``scan_clk<g>``. The chains of the
-``reg_clk`` domain shift on ``scan_clk3``.
+``reg_clk`` domain shift on ``scan_clk3``. No chain crosses a group, so the
+chains need no lock-up latches and have none.
 
 The four shift clocks run at 100 MHz with their rising edges staggered by a
 quarter period (0, 2.5, 5 and 7.5 ns), so the package supplies only a quarter
@@ -218,8 +402,9 @@ of the shift current at once. The tester drives ``scan_in`` and strobes
 every group's clock mux selects ``scan_clk0``, so capture pulses are given on
 ``scan_clk0`` only and the other three pins are ignored.
 
-``scan_en`` switches the group muxes, so it must change only in a test clock
-period without pulses. A pattern runs as follows.
+``test_mode`` and ``scan_en`` switch the clock muxes, so they must change only
+in a test clock period without pulses on any scan clock. ``test_mode`` is set
+before the first pattern and kept. A pattern runs as follows.
 
 .. list-table::
    :header-rows: 1
@@ -228,7 +413,7 @@ period without pulses. A pattern runs as follows.
    * - Periods
      - ``scan_en``
      - Pulses
-   * - shift, one per flop of the longest chain
+   * - shift, one per flop of the longest chain (743)
      - 1
      - ``scan_clk0`` to ``scan_clk3``, staggered
    * - one
@@ -244,10 +429,51 @@ period without pulses. A pattern runs as follows.
      - 1
      - ``scan_clk0`` to ``scan_clk3``, staggered
 
-The chain lengths and their order come with the netlist (see Hand-off views).
+.. list-table:: Scan groups (traced on the final netlist)
+   :header-rows: 1
+   :widths: 10 16 14 14 20 26
 
-Clocks and power
-----------------
+   * - Group
+     - Shift clock
+     - Rising edge
+     - Chains
+     - Chain lengths
+     - Flops
+   * - 0
+     - ``scan_clk0``
+     - 0 ns
+     - 0 to 7
+     - 734 to 735
+     - 5,876
+   * - 1
+     - ``scan_clk1``
+     - 2.5 ns
+     - 8 to 15
+     - 735 to 736
+     - 5,886
+   * - 2
+     - ``scan_clk2``
+     - 5 ns
+     - 16 to 23
+     - 734 to 735
+     - 5,877
+   * - 3
+     - ``scan_clk3``
+     - 7.5 ns
+     - 24 to 31
+     - 742 to 743
+     - 5,939
+
+The scan flops have only an inverted output, so every link inverts. With the
+buffers and inverters that repair put into the chains, ``scan_out[c]`` gives
+the complement of the bit shifted in at ``scan_in[c]`` exactly when chain
+``c`` is odd in length, and the chain description gives each flop's
+inversion from ``scan_in`` and to ``scan_out``. The shift simulation of the
+final netlist passes through every chain with the functional inputs changing
+at random (scan-sim, on the layout of signoff-2).
+
+Supplies and power
+------------------
 
 .. list-table::
    :header-rows: 1
@@ -255,66 +481,171 @@ Clocks and power
 
    * - Item
      - Hookup
-   * - ``core_clk``
-     - Pin at the centre of the east edge, 1.443 GHz. The block is timed at SS (0.63 V, 100 C) and FF with 25 ps of setup and 8 ps of hold uncertainty and 5% OCV.
-   * - ``reg_clk``
-     - South edge, 100 MHz, asynchronous to ``core_clk``.
-   * - ``scan_clk0`` to ``scan_clk3``
-     - South edge, 100 MHz, used in test only.
    * - signal pins
-     - West and east on M4 and M6, south on M5 and M7, about 1,125 in all. The block routes its signals on M1 to M7.
+     - West and east on M4 and M6, south on M5 and M7, 1,125 in all. The block routes its signals on M2 to M7.
    * - supplies
-     - VDD and VSS bumps on a 50 um grid in a checkerboard over the block, landing on its M8 and M9 mesh.
+     - VDD and VSS bumps with 16 um pads on a 50 um grid in a checkerboard over the block, landing on its M8 and M9 mesh. The LEF gives VDD and VSS as the M9 straps over the whole block, not as edge pins.
 
-The ``core_clk`` pin is placed at the east edge so that the trunk to the
-tree root, at the centre of the die, never crosses a bank row. The chip
-should bring the core clock to that pin.
+The bumps stand in six rows 50 um apart (y = 48.2 to 298.2 um) and four
+columns, 12 for each rail. Each pad covers three M9 straps of its own net,
+and the analyses feed the grid at four points along each of them. The power
+grid step writes the feed points with the die (``build/floorplan/power_sources.toml``,
+committed as ``signoff/power_sources.toml``), and these points are where the
+chip's bumps must land.
 
 The block's static drop is held to 3% per rail at 1.25 times full-load
 power, counted from the bumps. Any drop ahead of the bumps is outside that
-figure. Full load is roughly 60 mW of standard cells and 69 mW of macros,
-about 1.8 W/mm2. These are planning estimates, and the macro figures rest on
-estimated SRAM power. Idle, with clocks running and no input, the standard
-cells draw at most 15% of their full-load power, which the crate's cooling
-budget assumes through beam gaps.
-
-Hand-off views
---------------
-
-``make views`` builds the views from the routed block and writes them into
-the build folder (``build/``), outside the checkout. None of them is
-committed. They come from the final layout (after the ECO), the one that
-the sign-off passed in run signoff-2 (README, "Status"). Each Liberty
-corner and each mode's SDC is written in a session of its own, since with
-several corners loaded the fast view would get the slow clock-to-output and
-hide hold misses at the chip level. ``make check-views`` checks them against
-each other and against the layout: every view present, the LEF macro of the
-die's size with the netlist's pins, one cell per Liberty corner with an arc
-to every switching output and delays falling from SS to TT to FF, and each
-mode's clocks and port delays.
+figure. The macros' views give no usable power, so the plan and the own
+shift drop check take an estimate for each macro: 3.5 mW for each 256x128
+bank SRAM (18 of them, 63 mW) and 2 mW for each 1R1W register file (the track memory
+and the two record memories, 6 mW), 69 mW in all. The sign-off's full-load
+drop analysis counted 107.7 mW for the memories in its 137 mW (signoff-2),
+more than these estimates.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 20 60
+   :widths: 40 35 25
 
-   * - View
+   * - Figure
+     - Value
+     - Run
+   * - static drop at full load (137 mW), VDD and VSS
+     - 1.76% and 1.78% of 0.7 V, so about 2.2% at 1.25 times
+     - signoff-2
+   * - static drop at 1.25 times shift power (80.5 mW), VDD and VSS
+     - 2.46% and 2.32%
+     - own checks on the layout of signoff-2
+   * - standard-cell power at full load and idle, TT
+     - 30.061 mW and 4.333 mW (14.41%, limit 15%)
+     - own checks on the layout of signoff-2
+
+Full load is the testbench's workload. Idle, with clocks running and no
+input, the standard cells draw at most 15% of their full-load power, which
+the crate's cooling budget assumes through beam gaps.
+
+Hand-off set
+------------
+
+``make handoff`` writes the hand-off set into ``build/handoff/`` from the
+layout after the ECO (``build/eco``), the one that the sign-off passed. None
+of it is committed. From a clean checkout it builds the whole flow first. On
+a built layout it takes about a minute, and about five when the GDS, the
+views and the power, shift simulation and drop checks are made again.
+``HANDOFF_RUN=name`` names the run in the manifest. The GDS carries the time
+it was written, so its hash changes whenever it is made again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 18 50
+
+   * - Files
      - One per
      - Contents
-   * - GDS
+   * - ``tianguan_ccc.gds``
      - block
      - The layout. The PDK gives the 21 memories no layout, so they stand in it as empty cells under the macro names.
-   * - LEF
+   * - ``tianguan_ccc.lef``
      - block
      - Outline, pins and routing obstructions.
-   * - Liberty
+   * - ``tianguan_ccc_<corner>.lib``
      - corner (SS, TT, FF)
-     - Timing at the block's pins. Arcs through the memories are estimates, because the memories' own views are typical only and the block's timing through them carries a 10% derate.
-   * - netlist
+     - Timing at the block's pins, each corner from a session of its own. Arcs through the memories are estimates, because the memories' own views are typical only and the block's timing through them carries a 10% derate.
+   * - ``tianguan_ccc.v``
      - block
-     - Scan-inserted Verilog, with a scan chain description that gives each chain's group, length, ``scan_in`` and ``scan_out``.
-   * - SPEF
+     - Scan-inserted netlist, without fill and tap cells.
+   * - ``tianguan_ccc.spef``
      - block
-     - Parasitics of the routed block, for flat timing at the chip level.
-   * - SDC
+     - Parasitics of the routed block. The kit has one set of extraction rules, so one extraction serves SS, TT and FF.
+   * - ``tianguan_ccc_<mode>.sdc``
      - mode (func, shift, capture)
      - The block's clocks, port budgets and case settings for that mode.
+   * - ``tianguan_ccc_scan_chains.txt``
+     - block
+     - Scan chains for the tester, in plain words (below).
+   * - ``timing/<mode>/<corner>/``
+     - mode and corner
+     - ``summary.txt`` (worst setup and hold by clock, total negative slack, failing ends, electrical violations), ``setup.rpt`` and ``hold.rpt`` (the ten worst paths of each path group), ``clocks.txt`` (insertion delay and skew per clock).
+   * - ``power/``
+     - block
+     - Power at full load and at idle, and the log of the check.
+   * - ``scan/shift.log``
+     - block
+     - Result of the shift simulation.
+   * - ``ir/``
+     - as given
+     - Static drop reports. For now the shift drop check's log. The Makefile's ``HANDOFF_IR`` lists these files, so the reports of each mode can be handed over in its place.
+   * - ``MANIFEST``
+     - set
+     - Each file with its size, SHA-256, item, mode, corner and the script that wrote it, under the run name, the commit, ``git describe``, whether the tree was clean, and the layout's hash.
+
+The chain description has one item a line, in words separated by blanks,
+and ``#`` starts a comment. ``group`` lines give each group's shift clock,
+its rising edge within the 10 ns period, the pulse width and when
+``scan_in`` is driven and ``scan_out`` strobed after that edge. ``chain``
+lines give the group, shift clock, ports, length, the number of lock-up
+latches and whether the chain inverts. ``flop`` lines give chain, position,
+instance and the flop's inversion from ``scan_in`` and to ``scan_out``.
+Position 1 is next to ``scan_in``, so the first bit shifted in ends in the
+last position. For example::
+
+   group 1 shift_clock scan_clk1 rise 2.5 width 5.0 drive 5.0 strobe 5.0 chains 8-15 flops 5886
+   chain 8 group 1 shift_clock scan_clk1 scan_in scan_in[8] scan_out scan_out[8] length 736 lockup_latches 0 inverted 0
+   flop 8 1 u_record_writer.copy_beat[5][56]$_DFF_P_ 0 0
+
+The description is traced on the final netlist, from each ``scan_out``
+through the test mode gate, the buffers and inverters back to its
+``scan_in``, and must agree with the order that the scan stitching wrote.
+
+``make check-views`` checks the set: every view present, the LEF macro of
+the die's size with the netlist's pins, one cell per Liberty corner with an
+arc to every switching output and delays falling from SS to TT to FF, each
+mode's clocks and port delays, a manifest that lists every file with its
+size and hash and covers every item, the chain description against the
+chains traced on the netlist, a summary, paths and insertion delays for
+every mode and corner, the passing shift simulation and both power totals.
+``make check-views-bad`` runs it on a copy with six faults, which must fail
+on exactly those.
+
+Known weaknesses and open items
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 45 20
+
+   * - Item
+     - Figure
+     - Run
+   * - Thin timing margins
+     - functional setup +9.5 ps at SS and capture hold +0.9 ps at FF at the sign-off. The hand-off reports read +4.6 ps and +2.0 ps with the flow's extraction.
+     - signoff-2, handoff-1
+   * - Hold inside the block at the chip level
+     - not yet timed flat with the chip; the block's smallest hold margin is +0.9 ps (capture, FF)
+     - signoff-2
+   * - Memory timing
+     - the memories have typical views only, so every path through them carries a 10% derate and the Liberty arcs through them are estimates
+     - signoff-2
+   * - Clock muxes in the test modes
+     - the timer lets every scan clock through the muxes, so shift and capture are timed with pessimism against clocks that the muxes do not select
+     - signoff-2
+   * - Timing model
+     - the Liberty views leave out path exceptions with ``-through`` or ``-to``, so arcs of the register port crossing may be tighter than the block needs
+     - handoff-1
+   * - Memory power is estimated
+     - 69 mW for the 21 macros by the planning estimates, 107.7 mW in the sign-off's power analysis; neither rests on a measured memory
+     - signoff-2
+   * - Drop reports per mode
+     - only the sign-off's full-load drop and the shift drop check exist; reports with maps for func, shift and capture are to replace the shift log in ``ir/``
+     - open
+   * - Single extraction
+     - SS, TT and FF share one SPEF, since the kit has one rule set
+     - handoff-1
+   * - Equivalence
+     - proved in settled mode with free registers, not register by register (Verification, "Equivalence"); a fault that reaches the state through an output gave no answer in 14 minutes
+     - own checks on the layout of signoff-2
+   * - Mutants
+     - three mutants of the RTL survive the sign-off's draw, none of them observable (Verification, "Coverage and mutants")
+     - signoff-2
+   * - Turnaround
+     - the whole sign-off takes 2 hours 19 minutes on six cores, and a change to any flow setting reruns the flow from synthesis (about ten minutes)
+     - signoff-2

@@ -24,10 +24,10 @@ Records of the deciding runs are beside this file.
      - 4
      - synthesis
      - -187
-     - 
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
      - 12,070
      - lane count
    * - synth-l8
@@ -35,9 +35,9 @@ Records of the deciding runs are beside this file.
      - synthesis
      - -217
      - -56,069
-     - 
-     - 
-     - 
+     -
+     -
+     -
      - 19,660
      - lane count
    * - place-l8
@@ -87,7 +87,7 @@ Records of the deciding runs are beside this file.
      - +11.0
      - 0
      - not run
-     - 
+     -
      - not run
      - 18,355
      - scan groups
@@ -98,7 +98,7 @@ Records of the deciding runs are beside this file.
      - +2.4
      - 0
      - not run
-     - 
+     -
      - not run
      - 17,175
      - placement timing
@@ -120,7 +120,7 @@ Records of the deciding runs are beside this file.
      - +5.3 (sign-off)
      - 0
      - -0.95 (capture, FF)
-     - 
+     -
      - 0
      - 14,602
      - first sign-off
@@ -130,7 +130,7 @@ Records of the deciding runs are beside this file.
      - -79.1
      - -8,621.6
      - +8.7 (FF)
-     - 
+     -
      - 0
      - 14,602
      - first sign-off
@@ -140,7 +140,7 @@ Records of the deciding runs are beside this file.
      - +9.5 (sign-off)
      - 0
      - +0.9 (capture, FF)
-     - 
+     -
      - 0
      - 14,602
      - first sign-off
@@ -150,10 +150,20 @@ Records of the deciding runs are beside this file.
      - +9.5 (sign-off)
      - 0
      - +0.9 (capture, FF)
-     - 
+     -
      - 0
      - 14,602
      - first sign-off
+   * - handoff-1
+     - 5
+     - hand-off set on the layout of signoff-2
+     - +4.6
+     - 0
+     - +2.0 (capture, FF)
+     -
+     -
+     - 14,602
+     - hand-off set
 
 From signoff-1 on, slack is the sign-off's (its own extraction) where the
 column says so, and the layout has the frozen outline.
