@@ -24,7 +24,7 @@ CONSTRAINTS := constraints/func.sdc constraints/common.tcl
 SETTINGS := flow/settings.tcl
 
 .PHONY: all synth floorplan place picture check-floorplan early ci scan-sim scan-sim-swapped signoff-function \
-  cts route final gds eco views check-route equiv equiv-bad signoff worst-paths own-checks doc-images
+  cts route final gds eco views check-route equiv equiv-bad signoff worst-paths cell-breakdown own-checks doc-images
 
 all: place
 
@@ -396,6 +396,13 @@ worst-paths:
 	mkdir -p $(CHECKS)
 	python3 scripts/worst_paths.py $(SIGNOFF_OUT) --name "the sign-off run in $(SIGNOFF_OUT)" > $(CHECKS)/worst_paths.rst
 	echo "worst paths: $(CHECKS)/worst_paths.rst"
+
+# Cells that the layout adds to the synthesized netlist, and where the hold buffers sit
+cell-breakdown: $(NETLIST_synth) $(NETLIST_final) $(BUILD)/$(LAST)/$(TOP).def
+	mkdir -p $(CHECKS)
+	python3 scripts/cell_breakdown.py $(NETLIST_synth) $(NETLIST_final) --def $(BUILD)/$(LAST)/$(TOP).def | tee $(CHECKS)/cells.txt
+	DB=$(DATABASE_final) $(LAYOUT) scripts/hold_buffers.tcl 2>&1 | tee $(CHECKS)/hold_buffers.log
+	grep -A40 '^hold buffers: ' $(CHECKS)/hold_buffers.log >> $(CHECKS)/cells.txt
 
 # Every own check on the last layout. Each runs even after a failure, and the last line counts them.
 OWN_CHECKS := check-floorplan scan-sim check-route equiv check-xstate check-slvt check-gating \
