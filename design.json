@@ -92,7 +92,8 @@
       "+test=core_reset",
       "+test=reg_reset",
       "+test=sweep",
-      "+test=test_clocks"
+      "+test=test_clocks",
+      "+test=capacity"
     ]
   },
   "spec": "doc/plan.rst",

@@ -47,8 +47,10 @@ The model takes the port samples of each edge and has three parts.
   before they saturate.
 - **Port-level model.** The bin streams' alignment and framing, the track input
   stage (tag boundaries, off-grid and excess tracks, markers) and the pairing
-  of bin and track events by tag. It gives the records to expect, in order,
-  and the value of every counter.
+  of bin and track events by tag. Tags exactly 128 apart follow Interface
+  ("Event tags and pairing"): alignment discards the event on ``bin1``, and
+  pairing drops the bin event. The model gives the records to expect, in
+  order, and the value of every counter.
 - **Cycle model of the read schedule.** Rules 1 to 9 of "Pipeline and schedule"
   run edge by edge from the accepted beats, the accepted track words and the
   record transfers. It predicts every drop and batch load ``S``, every tile
@@ -100,14 +102,15 @@ Checks
      - every edge
      - Interface, "Conventions"
    * - Both bin streams start an event at the same edge with equal tags, a
-       lone first beat only when its stream's tag is older, and never more
-       than one tile apart
+       lone first beat only when its stream's tag is older (or on ``bin1``
+       when the tags are exactly 128 apart), and never more than one tile
+       apart
      - every beat
      - Interface, "Event tags and pairing"
    * - ``bin*_ready``, ``trk_ready`` and ``rec_valid`` low as soon as
        ``core_rst_n`` falls, at every edge while it is low and at the first
-       four edges after it rises. All three inputs ready at the fifth edge,
-       unless a table write is open
+       four edges after it rises, also after a pulse between two edges. All
+       three inputs ready at the fifth edge, unless a table write is open
      - every core reset
      - Interface, "Resets"
    * - ``reg_ack`` low as soon as ``reg_rst_n`` falls and at the first four
@@ -123,6 +126,10 @@ Checks
        which the port, out of reset, registers ``reg_req``
      - every access
      - Plan, "Register port crossing"
+   * - ``reg_ack`` seen no earlier than the fourth ``reg_clk`` edge after the
+       sixth core edge after ``core_rst_n`` rises
+     - every access
+     - Interface, "Resets", and Plan, "Register port crossing"
    * - ``reg_ack`` and ``reg_rdata`` change only at a rising edge of the
        register port's clock in the current mode, or when ``reg_rst_n`` falls
      - every change, in every run and mode
@@ -193,6 +200,9 @@ Runs
        complete, an early ``bin0_last`` (at beat 200), a bin
        event without tracks, a track event without bins (LANES + 4 tracks, so
        some are skipped unread), and ``bin0`` one event ahead of ``bin1``.
+       Then tags exactly 128 apart: ``bin1`` offers an event 128 tags from
+       the one on ``bin0``, and a stored bin event meets a track event 128
+       tags away, with the bin event of the tracks' tag behind it.
      - L3
    * - ``test=config``
      - Nine events at 648 cycles. ``THRESHOLD`` writes while an event is being
@@ -203,9 +213,13 @@ Runs
      - A core reset with a configuration loaded, when ``bin0`` has finished
        an event and ``bin1`` is two beats short of it, with a register read
        waiting through it. ``bin1`` then ends its cut event and ``bin0`` sends
-       no marker, so the streams must realign by tag. Then a core reset in
-       mid-traffic, a read in the first ``reg_clk`` period after it, and the
-       configuration loaded again while events flow.
+       no marker, so the streams must realign by tag. That reset is released
+       so that a ``reg_clk`` edge falls between the fifth and sixth core
+       edges after the pin rises. Then a core reset in mid-traffic, a read in
+       the first ``reg_clk`` period after it, and the configuration loaded
+       again while events flow. Last, ``core_rst_n`` low for 0.4 of a period
+       between two edges while an event is being written, and one more
+       event.
      - L3, S1, S5
    * - ``test=reg_reset``
      - A register port reset in mid-traffic and a read in the first
@@ -231,6 +245,13 @@ Runs
        the chains in the netlist. Then functional mode again through both
        resets and one more event.
      - S3
+   * - ``test=capacity``
+     - Eight events as in the workload (energies, tracks, mask and
+       thresholds), all offered at once on both bin streams and the tracks,
+       so each is taken as soon as the block can take it. ``rec_ready`` high.
+       Prints ``event_capacity_cycles``, the mean spacing of the event starts
+       after the first two, which fill an empty bin store.
+     - none
 
 Back-to-back reads of different tiles (O3) and the header fields (O4) are
 checked in every run.
@@ -254,82 +275,91 @@ Results
      - 10
      - 200
      - 40 of 40
-     - 0.24
+     - 0.26
    * - random, seed 1
      - pass
      - 17,814
      - 20
      - 205
      - 0 of 47
-     - 0.33
+     - 0.34
    * - random, seed 2
      - pass
      - 20,671
      - 20
      - 213
      - 1 of 49
-     - 0.34
+     - 0.43
    * - directed
      - pass
      - 13,773
      - 17
      - 121
      - 30 of 30
-     - 0.27
+     - 0.25
    * - stall
      - pass
      - 9,488
      - 12
      - 205
      - 16 of 44
-     - 0.11
+     - 0.19
    * - framing
      - pass
-     - 5,952
-     - 6
-     - 29
-     - 8 of 8
-     - 0.10
+     - 7,670
+     - 8
+     - 40
+     - 11 of 11
+     - 0.15
    * - config
      - pass
      - 18,608
      - 11
      - 91
      - 20 of 20
-     - 0.26
+     - 0.33
    * - core_reset
      - pass
-     - 25,967
-     - 8
-     - 104
-     - 21 of 21
-     - 0.39
+     - 27,280
+     - 10
+     - 124
+     - 25 of 25
+     - 0.38
    * - reg_reset
      - pass
      - 14,019
      - 8
      - 69
      - 15 of 15
-     - 0.21
+     - 0.23
    * - sweep
      - pass
      - 11,825
      - 12
      - 240
      - 48 of 48
-     - 0.22
+     - 0.23
    * - test_clocks
      - pass
      - 5,687
      - 3
      - 29
      - 1 of 8
-     - 0.27
+     - 0.35
+   * - capacity
+     - pass
+     - 10,354
+     - 8
+     - 160
+     - 32 of 32
+     - 0.12
 
-The eleven runs take about 2.7 s together in the sign-off bench's two-state
-simulator, and they also pass in the four-state simulator, where the
-random streams differ. Edges are those of ``core_clk``, and of ``scan_clk0``
-while ``test_clocks`` is in test mode. A batch is unhindered when its beats met
+The table comes from the sign-off command's bench check, run with only the
+design, bench and coverage checks after the ``capacity`` run and the new cases
+in ``framing`` and ``core_reset`` were added. The twelve runs take about 3.1 s
+together in the sign-off bench's two-state simulator, and they also pass in
+the four-state simulator, where the random streams differ. Edges are those of
+``core_clk``, and of ``scan_clk0`` while ``test_clocks`` is in test mode. A batch is unhindered when its beats met
 no ``rec_ready`` low and no beat of an earlier batch. Every beat of every batch
 is still timed exactly from ``R`` and the ``rec_ready`` pattern. The register
 reads took at most four ``reg_clk`` periods, and seven for the read that
@@ -337,14 +367,20 @@ waited for the register port to leave reset. The threshold writes issued while
 events ran waited up to 29 periods. The ``test_clocks``, ``reg_reset``,
 ``core_reset`` and ``workload`` runs also pass on the placed netlist with its
 scan chains stitched, in the four-state simulator with the kit's cell models,
-and ``test_clocks`` there from three random start states as well.
+and ``test_clocks`` there from three random start states as well. That was
+before ``core_reset`` gained its aligned release and its reset between two
+edges, and the sign-off's netlist simulation has not been run on the new
+cases.
 
 The checks were seen to fail. With the model broken in one rule at a time
 (tile writes, the spacing of last reads, the load edge, the fetch edge, the
 staging edge after a last bit and after a tag change, the event complete
 edge, the threshold compare, the claim map and the sign of the eta weight),
 at least one run failed for each of the ten variants. The model's earlier
-load edge (``R + 1``) failed the workload run by one edge on every batch. The
+load edge (``R + 1``) failed the workload run by one edge on every batch.
+With the earlier model, which dropped only the older side and so read tags
+128 apart as the track side being older, ``framing`` failed at the lone first
+beat of ``bin1`` and then at records that it did not expect. The
 new checks were each seen to fail on a copy of the RTL with one fault, as the
 next section lists.
 
@@ -373,43 +409,67 @@ next section lists.
      - 8431.0
      - last record (end of the busy window)
 
+The ``capacity`` run measures how fast the block takes events when they come
+back to back. Each event after the first starts 386 edges after the one
+before it, so the bin streams set the rate: 384 beats and two edges between
+events. The reads of the event before, 180 tile reads at most, fit in that
+time beside the next event's 128 tile writes (Plan, "Throughput"), and every
+batch of the run went unhindered. The margin under the 648-cycle period is
+262 cycles, or 40%.
+
+.. list-table:: Figure of the capacity run
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Limit
+   * - ``event_capacity_cycles``
+     - 386.00
+     - at most 648 (the event period)
+
 Coverage and mutants
 --------------------
 
 Sign-off measures line and branch coverage over all runs, and injects faults
 into the RTL one at a time (a bit of an operator, condition, constant or
 register inverted or stuck, or a lost reset), drawn over all modules and
-again over control logic. A fault is caught when some run fails. The figures
-after the change are those of the eleven runs above.
+again over control logic. A fault is caught when some run fails. Run
+signoff-2 had the first eleven runs. The coverage of all twelve comes from the
+sign-off command's coverage check after this change. Its fault check, which
+takes over an hour, has not been run again, so the three faults that
+signoff-2 missed were put into copies of the RTL by hand instead.
 
 .. list-table::
    :header-rows: 1
 
    * - Measure
      - Bar
-     - Before
-     - After
+     - signoff-2, eleven runs
+     - Twelve runs
    * - Lines covered
      - 90%
      - 100% (748 of 748)
      - 100% (748 of 748)
    * - Branches covered
      - 90%
-     - 100% (230 of 230)
-     - 100% (230 of 230)
+     - 100% (234 of 234)
+     - 100% (234 of 234)
    * - Faults caught, all modules
      - 26 of 30
-     - 24 of 30
      - 28 of 30
+     - not run
    * - Faults caught, control logic
      - 14 of 20
-     - 18 of 20
      - 19 of 20
+     - not run
 
-Nothing is left uncovered, so no code is excluded. The RTL changed between
-the two draws, so two of the faults below are no longer drawn. Each fault that
-the earlier runs missed was also put into a copy of the RTL and run through
-all eleven runs:
+Nothing is left uncovered, so no code is excluded. Each fault that a draw
+missed was put into a copy of the RTL and run through the bench. The first
+five below were run through the eleven runs of the time, and two of them are
+no longer drawn, because the RTL has changed after that draw. The last three are the
+survivors of signoff-2. They were run through all twelve runs, each from a
+start of zeros and from a start of ones, as the fault check runs them, and
+``core_reset`` also from three random starts.
 
 .. list-table::
    :header-rows: 1
@@ -435,17 +495,36 @@ all eleven runs:
    * - Register port's test clock input inverted
      - Caught in ``test_clocks``. ``reg_ack`` changes 5 ns after the rising
        edge of ``scan_clk3`` in shift.
-   * - A clock gate's test enable inverted
-     - Not observable by function. The gate then passes every clock edge,
-       which costs power but changes no value.
    * - The core request synchronizer's first stage without reset
-     - Not observable at the pins. A request held through a core reset
-       reaches the core one core edge early, which the asynchronous crossing
-       back to ``reg_clk`` hides.
-   * - A bank slice's ``threshold_valid`` without reset
-     - Not observable. The next stage, ``write_valid``, is reset, and the
-       slice reset lasts at least two edges, so a stale ``threshold_valid``
-       never reaches the SRAM.
+       (``u_config_regs.u_request_sync``)
+     - Caught in ``core_reset``, from both starts. The first stage follows
+       the request through the reset, so the read that waits on the first
+       reset reaches the core one edge early. That reset is released so that
+       a ``reg_clk`` edge falls between the fifth and sixth core edges after
+       the pin rises, and ``reg_ack`` is then seen at the third ``reg_clk``
+       edge after the sixth core edge, one early. The check of that bound
+       and the aligned release are both new. A done flag one core edge early
+       moves ``reg_ack`` only when a ``reg_clk`` edge falls between the two,
+       which a release at random meets about once in fourteen.
+   * - A clock gate's test enable inverted (the capture gate of
+       ``u_bank_g1_p6``)
+     - Not observable at the pins, and it passes every run. The capture
+       register then loads at every edge, but the lanes take it only at the
+       edge after a read, when it holds the read word either way, so the
+       fault costs power and changes no value. A check that the gated clock
+       stays still while its enable is low would have to look inside the
+       design, which the sign-off does not allow a bench to do, and the
+       fault check builds its faults without the RTL's assertions.
+   * - A bank slice's ``threshold_valid`` without reset (``u_bank_g0_p7``)
+     - Not observable, and it passes every run. ``threshold_valid`` takes
+       ``tile_commit``, which the bin writer clears at the first edge of the
+       same registered core reset that the slice uses. So a commit can leave
+       ``threshold_valid`` high for one edge inside the reset, which
+       ``core_reset`` reaches at its first reset. The slice's reset lasts at
+       least two edges, even for a pin pulse between two edges, so the next
+       edge clears it while ``write_valid`` is still held, and no stale write
+       reaches the SRAM. The reset between two edges in ``core_reset`` passes
+       with the fault as well.
 
 Equivalence
 -----------
@@ -499,6 +578,17 @@ The RTL agrees with each.
   other reading is not exercised.
 - ``reg_rdata`` has no reset value in Interface, so the bench reads it only
   while ``reg_ack`` is high.
+- Interface gives no shortest ``core_rst_n`` pulse. A pulse that falls and
+  rises between two edges resets the core like any other, and the edge after
+  it is the first edge after the pin rises.
+- The request synchronizer is core-side logic, so a core reset clears it and
+  it takes a waiting request at the third edge after the pin rises at the
+  earliest. Plan ("Register port crossing") has the core capture the request
+  when the synchronized request rises and then perform it and raise done.
+  The bench takes these as two edges, so done is high from the sixth edge at
+  the earliest. With two ``reg_clk`` flops and the acknowledge register
+  behind it, ``reg_ack`` is seen no earlier than the fourth ``reg_clk`` edge
+  after that sixth core edge. The RTL meets this bound exactly for a read.
 
 Not checked
 -----------
@@ -506,9 +596,11 @@ Not checked
 - Counter saturation at 65535, and a ``CONTROL`` clear in the same edge as an
   increment.
 - A tag change inside a bin event, and beat 384 without its marker.
-- Tags that differ by exactly 128, which are neither older nor newer.
 - The skip of a dropped track event that ends on a tag change (see above).
 - Lane counts other than the default in sign-off, since the bench never
   overrides the parameter.
 - The scan chains themselves, which the scan shift simulation covers. In
   shift the bench judges only when ``reg_ack`` and ``reg_rdata`` change.
+- Clock gating itself. A gate that passes every edge changes no value at the
+  pins (see the surviving faults above), and the bench does not look inside
+  the design.
