@@ -254,7 +254,7 @@ ci:
 # The targets that the sign-off does not measure, on the netlists and databases of these stages.
 # POWER_STAGE picks the layout for the idle power and shift drop checks, CLOCK_STAGE the one for
 # the clock check.
-.PHONY: check-xstate check-slvt check-gating check-idle-power check-shift-ir check-clocks check-clocks-bad check-views check-views-bad
+.PHONY: check-xstate check-slvt check-gating check-idle-power check-idle-power-report check-shift-ir check-clocks check-clocks-bad check-views check-views-bad
 
 CHECKS := $(BUILD)/checks
 NETLIST_synth := $(BUILD)/synth/$(TOP).v
@@ -314,10 +314,17 @@ check-idle-power:
 	grep -q '^idle: pass' $(POWER_CHECK)/idle/bench.log
 	python3 scripts/check_activity.py --netlist $(NETLIST_$(POWER_STAGE)) --saif $(POWER_CHECK)/idle/nets.saif \
 	  --scope idle_tb/dut --out $(POWER_CHECK)/idle/pins.saif
-	DB=$(DATABASE_$(POWER_STAGE)) SPEF=$(SPEF_$(POWER_STAGE)) STAGE=$(POWER_STAGE) OUT=$(POWER_CHECK) \
-	  FULL_SAIF=$(POWER_CHECK)/full/pins.saif FULL_SCOPE=tianguan_ccc_tb/dut \
-	  IDLE_SAIF=$(POWER_CHECK)/idle/pins.saif IDLE_SCOPE=idle_tb/dut \
-	  $(LAYOUT) scripts/check_idle_power.tcl 2>&1 | tee $(POWER_CHECK)/power.log
+	$(IDLE_POWER_REPORT)
+
+# The power reading and its breakdown by clock-tree segment (idle_breakdown.txt) alone, from the
+# activity of the last check-idle-power on the same stage
+IDLE_POWER_REPORT = DB=$(DATABASE_$(POWER_STAGE)) SPEF=$(SPEF_$(POWER_STAGE)) STAGE=$(POWER_STAGE) OUT=$(POWER_CHECK) \
+  FULL_SAIF=$(POWER_CHECK)/full/pins.saif FULL_SCOPE=tianguan_ccc_tb/dut \
+  IDLE_SAIF=$(POWER_CHECK)/idle/pins.saif IDLE_SCOPE=idle_tb/dut \
+  $(LAYOUT) scripts/check_idle_power.tcl 2>&1 | tee $(POWER_CHECK)/power.log
+
+check-idle-power-report: $(POWER_CHECK)/full/pins.saif $(POWER_CHECK)/idle/pins.saif
+	$(IDLE_POWER_REPORT)
 
 # Static drop in shift mode, with the activity of the scan shift simulation from the first
 # shift period on

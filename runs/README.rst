@@ -164,6 +164,76 @@ Records of the deciding runs are beside this file.
      -
      - 14,602
      - hand-off set
+   * - idle-final
+     - 5
+     - own idle power check on the layout of signoff-2
+     - +9.5 (sign-off)
+     - 0
+     - +0.9 (capture, FF)
+     -
+     - 0
+     - 14,602
+     - idle power
+   * - idle-cts
+     - 5
+     - clock tree, as built (trial base)
+     - +5.3
+     - 0
+     - +3.6 (FF)
+     -
+     - not run
+     - 14,602
+     - idle power
+   * - idle-bank-gates
+     - 5
+     - clock tree trial, bank SRAM gates on their taps
+     - +6.2
+     - 0
+     - +5.1 (FF)
+     -
+     - not run
+     - 14,602
+     - idle power
+   * - idle-macro-gates
+     - 5
+     - clock tree trial, all macro gates on their taps
+     - -0.6
+     - -1.3
+     - +4.5 (FF)
+     -
+     - not run
+     - 14,602
+     - idle power
+   * - idle-gates-halfway
+     - 5
+     - clock tree trial, register gates halfway to the root
+     - +9.5
+     - 0
+     - +5.1 (FF)
+     -
+     - not run
+     - 14,602
+     - idle power
+   * - idle-small-buffers
+     - 5
+     - clock tree trial, tree of BUFx2 to BUFx8
+     - +3.2
+     - 0
+     - -51.5 (FF)
+     -
+     - not run
+     - 14,602
+     - idle power
+   * - idle-combined
+     - 5
+     - clock tree trial, idle-bank-gates and idle-gates-halfway
+     - +3.4
+     - 0
+     - +5.4 (FF)
+     -
+     - not run
+     - 14,602
+     - idle power
 
 From signoff-1 on, slack is the sign-off's (its own extraction) where the
 column says so, and the layout has the frozen outline.
