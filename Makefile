@@ -252,9 +252,9 @@ ci:
 
 # Own checks
 # The targets that the sign-off does not measure, on the netlists and databases of these stages.
-# POWER_STAGE picks the layout for the idle power and shift drop checks, CLOCK_STAGE the one for
+# POWER_STAGE picks the layout for the idle power and drop checks, CLOCK_STAGE the one for
 # the clock check.
-.PHONY: check-xstate check-slvt check-gating check-idle-power check-idle-power-report check-shift-ir check-clocks check-clocks-bad check-views check-views-bad
+.PHONY: check-xstate check-slvt check-gating check-idle-power check-idle-power-report check-ir check-ir-bad check-clocks check-clocks-bad check-views check-views-bad
 
 CHECKS := $(BUILD)/checks
 NETLIST_synth := $(BUILD)/synth/$(TOP).v
@@ -296,7 +296,8 @@ check-gating:
 POWER_CHECK = $(CHECKS)/power/$(POWER_STAGE)
 IDLE_FROM_PS := 100000
 
-check-idle-power:
+$(POWER_CHECK)/full/pins.saif: $(NETLIST_$(POWER_STAGE)) tb/ccc_model_pkg.sv tb/tianguan_ccc_tb.sv \
+  scripts/check_power_window.sv scripts/check_power_window.py scripts/check_activity.py
 	python3 scripts/check_sim_files.py --netlist $(NETLIST_$(POWER_STAGE)) --out $(POWER_CHECK)/full \
 	  --bench tb/ccc_model_pkg.sv --bench tb/tianguan_ccc_tb.sv --bench scripts/check_power_window.sv
 	$(GATE_SIMULATION) -f $(POWER_CHECK)/full/files.f --top tianguan_ccc_tb +test=workload 2>&1 | tee $(POWER_CHECK)/full/bench.log
@@ -307,7 +308,9 @@ check-idle-power:
 	  2>&1 | tee $(POWER_CHECK)/full/window.log
 	python3 scripts/check_power_window.py --window-run $(POWER_CHECK)/full/window.log
 	python3 scripts/check_activity.py --netlist $(NETLIST_$(POWER_STAGE)) --saif $(POWER_CHECK)/full/nets.saif \
-	  --scope tianguan_ccc_tb/dut --out $(POWER_CHECK)/full/pins.saif
+	  --scope tianguan_ccc_tb/dut --out $@
+
+check-idle-power: $(POWER_CHECK)/full/pins.saif
 	python3 scripts/check_sim_files.py --netlist $(NETLIST_$(POWER_STAGE)) --out $(POWER_CHECK)/idle --bench scripts/check_idle_tb.sv
 	$(GATE_SIMULATION) -f $(POWER_CHECK)/idle/files.f --top idle_tb +stage=$(POWER_STAGE) \
 	  $(call ACTIVITY,$(POWER_CHECK)/idle/nets.saif,idle_tb.dut,$(IDLE_FROM_PS)) 2>&1 | tee $(POWER_CHECK)/idle/bench.log
@@ -326,21 +329,63 @@ IDLE_POWER_REPORT = DB=$(DATABASE_$(POWER_STAGE)) SPEF=$(SPEF_$(POWER_STAGE)) ST
 check-idle-power-report: $(POWER_CHECK)/full/pins.saif $(POWER_CHECK)/idle/pins.saif
 	$(IDLE_POWER_REPORT)
 
-# Static drop in shift mode, with the activity of the scan shift simulation from the first
-# shift period on
+# Scan shift activity from the first shift period on, for the drop in shift and capture
 SHIFT_CHECK = $(CHECKS)/shift/$(POWER_STAGE)
 SHIFT_FROM_PS := 20000
 
-check-shift-ir:
+$(SHIFT_CHECK)/pins.saif: $(NETLIST_$(POWER_STAGE)) $(SCAN_CHAINS) scripts/scan_shift_sim.py scripts/check_activity.py
 	python3 scripts/scan_shift_sim.py --netlist $(NETLIST_$(POWER_STAGE)) --chains $(SCAN_CHAINS) --out $(SHIFT_CHECK)
 	$(GATE_SIMULATION) -f $(SHIFT_CHECK)/files.f --top scan_shift_tb +chains=$(SCAN_CHAINS) \
 	  $(call ACTIVITY,$(SHIFT_CHECK)/nets.saif,scan_shift_tb.dut,$(SHIFT_FROM_PS)) 2>&1 | tee $(SHIFT_CHECK)/shift.log
 	grep -q '^scan shift: pass' $(SHIFT_CHECK)/shift.log
 	python3 scripts/check_activity.py --netlist $(NETLIST_$(POWER_STAGE)) --saif $(SHIFT_CHECK)/nets.saif \
-	  --scope scan_shift_tb/dut --out $(SHIFT_CHECK)/pins.saif
-	DB=$(DATABASE_$(POWER_STAGE)) SPEF=$(SPEF_$(POWER_STAGE)) STAGE=$(POWER_STAGE) OUT=$(SHIFT_CHECK) \
-	  SAIF=$(SHIFT_CHECK)/pins.saif SCOPE=scan_shift_tb/dut SOURCES=$(POWER_SOURCES) LIMITS=signoff/$(TOP).limits.toml \
-	  $(LAYOUT) scripts/check_shift_ir.tcl 2>&1 | tee $(SHIFT_CHECK)/ir.log
+	  --scope scan_shift_tb/dut --out $@
+
+# Static drop per rail in each mode, at 1.25 times the mode's power
+# Functional mode takes the full-load workload's activity, shift and capture the scan shift's
+# (capture with its switching power on a quarter of the period). Each mode writes ir.log,
+# report.txt and map.png into $(IR_CHECK)/<mode>, and every mode runs even after a failure.
+IR_MODES := func shift capture
+IR_CHECK = $(CHECKS)/ir
+IR_SOURCES := $(POWER_SOURCES)
+IR_SAIF_func = $(POWER_CHECK)/full/pins.saif
+IR_SCOPE_func := tianguan_ccc_tb/dut
+IR_SAIF_shift = $(SHIFT_CHECK)/pins.saif
+IR_SCOPE_shift := scan_shift_tb/dut
+IR_SAIF_capture = $(SHIFT_CHECK)/pins.saif
+IR_SCOPE_capture := scan_shift_tb/dut
+
+check-ir:
+	failed=0; \
+	for mode in $(IR_MODES); do \
+	  $(MAKE) check-ir-$$mode || failed=$$((failed + 1)); \
+	done; \
+	test $$failed -eq 0
+
+check-ir-func: $(IR_SAIF_func)
+check-ir-shift: $(IR_SAIF_shift)
+check-ir-capture: $(IR_SAIF_capture)
+
+check-ir-%:
+	rm -rf $(IR_CHECK)/$*; mkdir -p $(IR_CHECK)/$*
+	status=0; \
+	MODE=$* DB=$(DATABASE_$(POWER_STAGE)) SPEF=$(SPEF_$(POWER_STAGE)) STAGE=$(POWER_STAGE) OUT=$(IR_CHECK)/$* \
+	  SAIF=$(IR_SAIF_$*) SCOPE=$(IR_SCOPE_$*) SOURCES=$(IR_SOURCES) LIMITS=signoff/$(TOP).limits.toml \
+	  $(LAYOUT) scripts/check_ir.tcl 2>&1 | tee $(IR_CHECK)/$*/ir.log || status=1; \
+	python3 scripts/ir_map.py $(IR_CHECK)/$* --mode $* --out $(IR_CHECK)/$*/map.png || status=1; \
+	test $$status -eq 0
+
+# The functional check on a copy of the feed points that keeps one bump of each rail, which must
+# fail on both rails
+check-ir-bad: $(IR_SAIF_func)
+	mkdir -p $(CHECKS)/ir_bad
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  print(re.sub(r"(sources\.\w+ = \[)((?:\[[^]]*\], ){11}\[[^]]*\])[^\n]*", r"\1\2]", text), end="")' \
+	  $(IR_SOURCES) > $(CHECKS)/ir_bad/power_sources.toml
+	if $(MAKE) check-ir-func IR_CHECK=$(CHECKS)/ir_bad IR_SOURCES=$(CHECKS)/ir_bad/power_sources.toml \
+	  > $(CHECKS)/ir_bad/check.log 2>&1; then exit 1; fi
+	grep -q '^ir func: 12 feed points for VDD' $(CHECKS)/ir_bad/check.log
+	grep -q '^ir func: fail on VDD VSS' $(CHECKS)/ir_bad/check.log
 
 # Utilization, insertion delay and skew per clock and scan group, at both corners
 # Every mode at both corners; the placed stage has only the functional tree to judge.
@@ -413,7 +458,7 @@ cell-breakdown: $(NETLIST_synth) $(NETLIST_final) $(BUILD)/$(LAST)/$(TOP).def
 
 # Every own check on the last layout. Each runs even after a failure, and the last line counts them.
 OWN_CHECKS := check-floorplan scan-sim check-route equiv check-xstate check-slvt check-gating \
-  check-idle-power check-shift-ir check-clocks check-views
+  check-idle-power check-ir check-clocks check-views
 
 own-checks:
 	@passed=0; failed=0; \
@@ -443,7 +488,7 @@ signoff: $(BUILD)/$(LAST)/$(TOP).def $(BUILD)/$(LAST)/$(TOP).gds
 # shift simulation's log and the IR drop reports, with a manifest of each file's generator, the
 # run and the commit. HANDOFF_RUN names the run in the manifest.
 # HANDOFF_IR lists the IR drop reports and maps to hand over, each of which needs a rule that
-# makes it (as the shift drop check's log has below), and HANDOFF_IR_GENERATOR names the script
+# makes it (as the drop reports have below), and HANDOFF_IR_GENERATOR names the script
 # that writes them. They are copied below ir/ by their path under build/checks, less a leading
 # ir/, so that build/checks/ir/func/report.txt becomes ir/func/report.txt.
 .PHONY: handoff
@@ -452,8 +497,8 @@ HANDOFF := $(BUILD)/handoff
 HANDOFF_RUN := unnamed
 HANDOFF_MODES := func shift capture
 HANDOFF_CORNERS := SS TT FF
-HANDOFF_IR = $(SHIFT_CHECK)/ir.log
-HANDOFF_IR_GENERATOR := scripts/check_shift_ir.tcl
+HANDOFF_IR = $(foreach mode,$(IR_MODES),$(addprefix $(IR_CHECK)/$(mode)/,report.txt map.png ir.log))
+HANDOFF_IR_GENERATOR := scripts/check_ir.tcl
 
 TIMING_REPORTS := $(BUILD)/timing
 TIMING_SUMMARIES := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(TIMING_REPORTS)/$(mode)/$(corner)/summary.txt))
@@ -473,8 +518,8 @@ $(CHAIN_DESCRIPTION): $(BUILD)/$(LAST)/$(TOP).v $(SCAN_CHAINS) scripts/scan_chai
 $(POWER_CHECK)/power.log: $(NETLIST_$(POWER_STAGE)) $(DATABASE_$(POWER_STAGE))
 	$(MAKE) check-idle-power
 
-$(SHIFT_CHECK)/ir.log: $(NETLIST_$(POWER_STAGE)) $(DATABASE_$(POWER_STAGE)) $(SCAN_CHAINS)
-	$(MAKE) check-shift-ir
+$(IR_CHECK)/%/report.txt $(IR_CHECK)/%/map.png $(IR_CHECK)/%/ir.log: $(NETLIST_$(POWER_STAGE)) $(DATABASE_$(POWER_STAGE)) $(SCAN_CHAINS)
+	$(MAKE) check-ir-$*
 
 $(BUILD)/scan/shift.log: $(SCAN_NETLIST) $(SCAN_CHAINS)
 	$(MAKE) scan-sim

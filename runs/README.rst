@@ -235,6 +235,37 @@ Records of the deciding runs are beside this file.
      - 14,602
      - idle power
 
+   * - ir-signoff-2
+     - 5
+     - own drop check in every mode on the layout of signoff-2
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 14,602
+     - ir drop
+   * - ir-regrid
+     - 5
+     - layout of signoff-2 with the register file grid built in its place
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 14,602
+     - ir drop
+   * - ir-rebuild
+     - 5
+     - ECO layout from the floorplan with the register file grid, four threads
+     - -12.7
+     - -12.7
+     - +6.3 (FF)
+     - 
+     - 0
+     - 14,602
+     - ir drop
+
 From signoff-1 on, slack is the sign-off's (its own extraction) where the
 column says so, and the layout has the frozen outline.
 
