@@ -379,11 +379,13 @@ if {[llength $macro_gates]} {
 estimate_parasitics -placement
 
 # Test clock balance
-# In the test modes one clock reaches every group and the register port, and the paths between
-# them, the scan links among them and the crossings included, are timed for hold. Group 0 takes
-# the test clock straight into its root mux, where the other groups pass a test mux first, and
-# the register port's tree is far shorter than the core's. Each gets buffers in front until its
-# registers meet the other groups' mean arrival from the capture clock's pin.
+# In capture one clock reaches every group and the register port, and the paths between them
+# are timed for hold. Group 0 takes the test clock straight into its root mux, where the other
+# groups pass a test mux first, the groups' trees below their muxes differ by up to 20 ps, and
+# the register port's tree is far shorter than the core's. Each group gets buffers in front of
+# its test clock input until its registers meet the latest group's mean arrival from the capture
+# clock's pin, and the register port until it meets the core's mean. The functional clock does
+# not pass these buffers.
 create_clock -name capture_probe -period 10000 [get_ports scan_clk0]
 set_propagated_clock [get_clocks capture_probe]
 set_case_analysis 1 [get_ports test_mode]
@@ -449,14 +451,27 @@ proc loads_of {net} {
   lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}
 }
 
-set group_registers {}
-for {set group 1} {$group < 4} {incr group} {
-  lappend group_registers {*}[registers_below $group_root($group)]
+set latest 0.0
+for {set group 0} {$group < 4} {incr group} {
+  set group_registers($group) [registers_below $group_root($group)]
+  set latest [expr {max($latest, [test_clock_arrival $group_registers($group)])}]
 }
-set group_zero_input [[[$group_root(0) getFirstOutput] getInst] findITerm A1]
-balance "group 0" [registers_below $group_root(0)] [test_clock_arrival $group_registers] [list list $group_zero_input]
 
-set core_registers [concat [registers_below $group_root(0)] $group_registers]
+# Group 0's test clock enters its root mux at A1; the others' enter their test mux at B1.
+set test_clock_input(0) [[[$group_root(0) getFirstOutput] getInst] findITerm A1]
+for {set group 1} {$group < 4} {incr group} {
+  set root_mux [[$group_root($group) getFirstOutput] getInst]
+  set test_mux [[[[$root_mux findITerm A1] getNet] getFirstOutput] getInst]
+  if {![string match AO22* [[$test_mux getMaster] getName]]} {
+    error "clock tree: group $group's root mux is fed by [$test_mux getName], not a test clock mux"
+  }
+  set test_clock_input($group) [$test_mux findITerm B1]
+}
+for {set group 0} {$group < 4} {incr group} {
+  balance "group $group" $group_registers($group) $latest [list list $test_clock_input($group)]
+}
+
+set core_registers [concat $group_registers(0) $group_registers(1) $group_registers(2) $group_registers(3)]
 balance "register port" [registers_below $register_port_root] [test_clock_arrival $core_registers] \
   [list loads_of $register_port_root]
 delete_clock [get_clocks capture_probe]

@@ -93,7 +93,7 @@ set macro_tap_passes 6
 
 # Test clock balance
 set test_clock_delay_cell BUFx4_ASAP7_75t_L
-set test_clock_tolerance 10.0
+set test_clock_tolerance 6.0
 set test_clock_stages_max 16
 
 # Global and detailed routing
