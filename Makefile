@@ -117,13 +117,20 @@ $(BUILD)/route/drc.rpt: $(BUILD)/route/$(TOP).odb
 route: $(BUILD)/route/$(TOP).odb
 
 # Fill, final netlist, parasitics and timing
-$(BUILD)/final/inputs.sha256: STAGE_INPUTS = $(BUILD)/route/$(TOP).odb $(CONSTRAINTS) $(SETTINGS) flow/final.tcl
+# $(call FINISH,DATABASE,FOLDER) fills the routed DATABASE and writes its views, parasitics and
+# functional timing into FOLDER.
+FINISH_SCRIPTS := flow/final.tcl flow/extract.tcl flow/timing.tcl
+FINISH = IN=$(1) OUT=$(2) $(LAYOUT) flow/final.tcl 2>&1 | tee $(2)/final.log; \
+  DEF=$(2)/$(TOP).def SPEF=$(2)/$(TOP).spef $(EXTRACTION) flow/extract.tcl 2>&1 | tee $(2)/extract.log; \
+  DB=$(2)/$(TOP).odb SPEF=$(2)/$(TOP).spef SDC=constraints/func.sdc OUT=$(2) \
+    $(LAYOUT) flow/timing.tcl 2>&1 | tee $(2)/timing.log
+
+$(BUILD)/final/inputs.sha256: STAGE_INPUTS = $(BUILD)/route/$(TOP).odb $(CONSTRAINTS) $(SETTINGS) $(FINISH_SCRIPTS)
 
 $(BUILD)/final/inputs.sha256: | $(BUILD)/route/$(TOP).odb
 
 $(BUILD)/final/$(TOP).odb: $(BUILD)/final/inputs.sha256
-	IN=$(BUILD)/route/$(TOP).odb SDC=constraints/func.sdc OUT=$(@D) \
-	  $(LAYOUT) flow/final.tcl 2>&1 | tee $(@D)/final.log
+	$(call FINISH,$(BUILD)/route/$(TOP).odb,$(@D))
 
 $(BUILD)/final/$(TOP).def $(BUILD)/final/$(TOP).v $(BUILD)/final/$(TOP).spef: $(BUILD)/final/$(TOP).odb
 
@@ -144,7 +151,7 @@ ECO_SPEF_SLOW := $(BUILD)/final/$(TOP).spef
 ECO_SPEF_FAST := $(BUILD)/final/$(TOP).spef
 
 $(BUILD)/eco/inputs.sha256: STAGE_INPUTS = $(BUILD)/final/$(TOP).odb $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST) \
-  $(CONSTRAINTS) $(addprefix constraints/,$(addsuffix .sdc,$(ECO_MODES))) $(SETTINGS) flow/eco.tcl flow/final.tcl
+  $(CONSTRAINTS) $(addprefix constraints/,$(addsuffix .sdc,$(ECO_MODES))) $(SETTINGS) flow/eco.tcl $(FINISH_SCRIPTS)
 
 $(BUILD)/eco/inputs.sha256: | $(BUILD)/final/$(TOP).odb
 
@@ -156,7 +163,7 @@ $(BUILD)/eco/$(TOP).odb: $(BUILD)/eco/inputs.sha256
 	    TIGHT=$(@D)/func/setup_tight.txt OUT=$(@D)/$$mode $(LAYOUT) flow/eco.tcl 2>&1 | tee $(@D)/$$mode/eco.log; \
 	  database=$(@D)/$$mode/routed.odb; \
 	done; \
-	IN=$$database SDC=constraints/func.sdc OUT=$(@D) $(LAYOUT) flow/final.tcl 2>&1 | tee $(@D)/final.log
+	$(call FINISH,$$database,$(@D))
 
 $(BUILD)/eco/$(TOP).def $(BUILD)/eco/$(TOP).v $(BUILD)/eco/$(TOP).spef: $(BUILD)/eco/$(TOP).odb
 $(BUILD)/eco/$(lastword $(ECO_MODES))/drc.rpt: $(BUILD)/eco/$(TOP).odb
@@ -249,6 +256,37 @@ ci:
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# Flow timing against a sign-off run
+# Each mode's slack on the last layout, timed as the ECO times it, against that of the sign-off
+# run in COMPARE_SIGNOFF, end by end on the 100 worst setup and hold ends of each mode and corner.
+# compare-slack-bad drops the worst capture hold end from a copy of the flow's slack, which must
+# fail on that end.
+.PHONY: compare-slack compare-slack-bad
+
+COMPARE_SIGNOFF := $(BUILD)/signoff/$(TOP)
+COMPARE := $(BUILD)/compare
+COMPARE_MODES := func shift capture
+
+compare-slack: $(BUILD)/$(LAST)/$(TOP).odb $(BUILD)/$(LAST)/$(TOP).spef
+	mkdir -p $(COMPARE)
+	for mode in $(COMPARE_MODES); do \
+	  DB=$(BUILD)/$(LAST)/$(TOP).odb SPEF=$(BUILD)/$(LAST)/$(TOP).spef SDC=constraints/$$mode.sdc OUT=$(COMPARE)/$$mode.tsv \
+	    $(LAYOUT) scripts/compare_slack.tcl > $(COMPARE)/$$mode.log 2>&1; \
+	done
+	python3 scripts/compare_slack.py --signoff $(COMPARE_SIGNOFF) --flow $(COMPARE) --modes $(COMPARE_MODES) \
+	  --table $(COMPARE)/summary.tsv | tee $(COMPARE)/report.txt
+
+compare-slack-bad:
+	rm -rf $(COMPARE)/bad; mkdir -p $(COMPARE)/bad
+	cp $(addprefix $(COMPARE)/,$(addsuffix .tsv,$(COMPARE_MODES))) $(COMPARE)/bad/
+	worst=$$(awk -F'\t' '$$1 == "fast" && $$2 == "min" && (end == "" || $$4 < least) { least = $$4; end = $$5 } END { print end }' \
+	  $(COMPARE)/capture.tsv); \
+	awk -F'\t' -v end="$$worst" '$$5 != end' $(COMPARE)/capture.tsv > $(COMPARE)/bad/capture.tsv; \
+	if python3 scripts/compare_slack.py --signoff $(COMPARE_SIGNOFF) --flow $(COMPARE)/bad --modes $(COMPARE_MODES) \
+	  > $(COMPARE)/bad/report.txt 2>&1; then exit 1; fi; \
+	cat $(COMPARE)/bad/report.txt; \
+	grep -qF "such as $$worst" $(COMPARE)/bad/report.txt
 
 # Own checks
 # The targets that the sign-off does not measure, on the netlists and databases of these stages.

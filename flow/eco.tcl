@@ -5,7 +5,7 @@
 
 source flow/settings.tcl
 set out $::env(OUT)
-set_thread_count 8
+set_thread_count 4
 
 define_corners slow fast
 foreach file $liberty_files {
@@ -40,6 +40,22 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# Margins, in ps
+# The sign-off asks 2 ps of hold and 9.5 ps of functional setup at SS. On the sign-off's parasitics
+# this timer still reads some hold ends up to 1.1 ps better than the sign-off does (macro pins)
+# and the worst setup end 1 ps better, so the repair works to 1 ps more of each. Paths from input
+# ports count from the register nearest the mean clock arrival, which this session picks once for
+# both corners and the sign-off at each corner, and the reset synchronizers' removal in shift read
+# 3.3 ps better than at the sign-off. Ends whose worst hold path starts at a port therefore work
+# to 6 ps.
+# Hold repair runs in the functional round alone and mends misses only (eco_hold_margin), since
+# at any margin from 0 up it also pads some 2,200 ends that meet hold. In the test rounds it
+# cannot see functional setup, and there it resized cells on a path from rec_ready that then
+# missed functional setup by 7.6 ps. The buffers below take every end that is left to its margin.
+set hold_margin 3.0
+set port_hold_margin 6.0
+set setup_margin 10.5
+
 # Edits
 # Setup is repaired in functional mode alone, since the test modes run at 10 ns and what misses
 # there is a matter of their constraints. In functional mode the hold repair covers the shift
@@ -47,53 +63,81 @@ foreach inst [$block getInsts] {
 set functional [expr {[llength [get_clocks -quiet {core_clk reg_clk}]] == 2}]
 global_route -start_incremental
 if {$functional} {
-  repair_timing -setup
+  repair_timing -setup -setup_margin $setup_margin
   unset_case_analysis [get_ports scan_en]
   unset_path_exceptions -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
   unset_path_exceptions -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
+  repair_timing -hold -hold_margin $eco_hold_margin
 }
-repair_timing -hold -hold_margin $eco_hold_margin
 
-# Ends that hold repair leaves behind get a buffer of their own in front of the pin.
-set added 0
-foreach corner {fast slow} {
-  foreach path [find_timing_paths -path_delay min -scenes $corner -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
-    insert_buffer -buffer_cell $eco_hold_buffer -load_pins [get_property $path endpoint] \
-      -buffer_name eco_hold -net_name eco_hold
-    incr added
+# Ends under their hold margin at either corner get buffers of their own in front of the pin, as do
+# the misses that hold repair leaves behind or, in the test rounds, finds. An end that meets hold
+# but has less than eco_setup_guard of functional setup slack keeps its short margin, so that no
+# functional path loses the buffer's delay where it cannot spare it. The functional round reads
+# that slack itself, and the test rounds take the functional round's list (TIGHT).
+set tight {}
+if {!$functional && [info exists ::env(TIGHT)]} {
+  set file [open $::env(TIGHT)]
+  foreach name [split [read $file] "\n"] {
+    if {$name ne ""} {
+      dict set tight $name 1
+    }
   }
+  close $file
 }
-puts "eco: $added hold buffers in front of single ends"
 
-# Test modes: ends whose hold slack at the fast corner is under eco_test_hold_margin get a buffer
-# in front of the pin as well, since this extraction reads some hold paths up to 1.4 ps better than
-# the sign-off's. An end on the functional round's list of tight setup (TIGHT) is left as it is,
-# so that no functional path loses the buffer's delay where it cannot spare it.
-if {!$functional} {
-  set tight {}
-  if {[info exists ::env(TIGHT)]} {
-    set file [open $::env(TIGHT)]
-    foreach name [split [read $file] "\n"] {
-      if {$name ne ""} {
-        dict set tight $name 1
+# The ends under their margin at either corner, each with its least hold slack
+proc short_ends {} {
+  global hold_margin port_hold_margin
+  set short {}
+  foreach corner {fast slow} {
+    foreach path [find_timing_paths -path_delay min -scenes $corner -slack_max $port_hold_margin -group_path_count 100000 -endpoint_path_count 1] {
+      set name [get_full_name [get_property $path endpoint]]
+      set slack [get_property $path slack]
+      set start [get_full_name [get_property $path startpoint]]
+      set margin [expr {[llength [get_ports -quiet $start]] ? $port_hold_margin : $hold_margin}]
+      if {$slack < $margin && (![dict exists $short $name] || $slack < [dict get $short $name])} {
+        dict set short $name $slack
       }
     }
-    close $file
   }
-  set guarded 0
-  set left 0
-  foreach path [find_timing_paths -path_delay min -scenes fast -slack_max $eco_test_hold_margin -group_path_count 100000 -endpoint_path_count 1] {
-    set pin [get_property $path endpoint]
-    set name [get_full_name $pin]
-    if {[llength [get_ports -quiet $name]]} continue
-    if {[dict exists $tight $name]} {
-      incr left
+  return $short
+}
+
+# One buffer may not be enough, so the ends are taken again until none is left or kept.
+set added 0
+set kept {}
+for {set pass 1} {$pass <= 4} {incr pass} {
+  set buffered 0
+  dict for {name slack} [short_ends] {
+    if {[dict exists $kept $name]} continue
+    if {[llength [get_ports -quiet $name]]} {
+      dict set kept $name $slack
       continue
     }
-    insert_buffer -buffer_cell $eco_hold_buffer -load_pins $pin -buffer_name eco_test_hold -net_name eco_test_hold
-    incr guarded
+    set pin [get_pins $name]
+    if {$slack >= 0} {
+      if {$functional} {
+        set setup [find_timing_paths -path_delay max -scenes slow -to $pin]
+        set spare [expr {[llength $setup] ? [get_property [lindex $setup 0] slack] : $eco_setup_guard}]
+      } else {
+        set spare [expr {[dict exists $tight $name] ? 0.0 : $eco_setup_guard}]
+      }
+      if {$spare < $eco_setup_guard} {
+        dict set kept $name $slack
+        continue
+      }
+    }
+    insert_buffer -buffer_cell $eco_hold_buffer -load_pins $pin -buffer_name eco_hold -net_name eco_hold
+    incr buffered
   }
-  puts "eco: $guarded test-mode hold buffers under [format %.1f $eco_test_hold_margin] ps, $left ends left for tight functional setup"
+  incr added $buffered
+  if {$buffered == 0} break
+}
+set short [short_ends]
+puts "eco: $added hold buffers in front of ends under [format %.1f $hold_margin] ps (from ports [format %.1f $port_hold_margin] ps), [dict size $short] ends left"
+dict for {name slack} $short {
+  puts "eco: left under the hold margin: $name ([format %.2f $slack] ps)"
 }
 if {$functional} {
   set_case_analysis 0 [get_ports scan_en]

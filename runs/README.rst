@@ -238,21 +238,21 @@ Records of the deciding runs are beside this file.
    * - ir-signoff-2
      - 5
      - own drop check in every mode on the layout of signoff-2
-     - 
-     - 
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
+     -
      - 14,602
      - ir drop
    * - ir-regrid
      - 5
      - layout of signoff-2 with the register file grid built in its place
-     - 
-     - 
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
+     -
      - 14,602
      - ir drop
    * - ir-rebuild
@@ -261,10 +261,30 @@ Records of the deciding runs are beside this file.
      - -12.7
      - -12.7
      - +6.3 (FF)
-     - 
+     -
      - 0
      - 14,602
      - ir drop
+   * - eco-corr-a
+     - 5
+     - ECO on the sign-off's extraction, hold margin 3 ps
+     - +12.1 (sign-off)
+     - 0
+     - +0.006 (shift, SS)
+     -
+     - 0
+     - 14,602
+     - flow correlation
+   * - eco-corr
+     - 5
+     - ECO on the sign-off's extraction, hold margin 3 ps, 6 ps from ports
+     - +11.1 (sign-off)
+     - 0
+     - +2.9 (capture, FF)
+     -
+     - 0
+     - 14,602
+     - flow correlation
 
 From signoff-1 on, slack is the sign-off's (its own extraction) where the
 column says so, and the layout has the frozen outline.
