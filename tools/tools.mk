@@ -19,6 +19,10 @@ GATE_SIMULATION = poppy sim -nospecify --threads 4 --timescale 1ns/1ps
 # The simulator writes the nets of the instance's own level, not the pins of the cells below it.
 ACTIVITY = --activity $(1) --activity-scope $(2) --activity-from $(3)
 
+# Parasitics of a finished layout: OpenROAD's extraction, the one that the sign-off reads, on the
+# DEF, since laypnr's own read this block's nets about 17% heavier
+EXTRACTION = openroad -exit -no_init -threads 4
+
 # Pictures: laypnr draws none, so OpenROAD's viewer renders the DEF off screen
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit -gui -no_init
 
