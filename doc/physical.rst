@@ -209,6 +209,10 @@ Power grid
      - vertical straps over core and macros, which join them from their M4 pins
      - 0.12
      - 5.4
+   * - M5 over the register files
+     - extra vertical straps, from 1.5 um inside the west edge
+     - 0.12
+     - 1.8
    * - M6
      - horizontal straps
      - 0.288
@@ -227,7 +231,7 @@ Power grid
      - 6.25
 
 A pair is one VDD and one VSS strap. Bumps stand on a 50 um grid centred on
-the die, VDD and VSS in a checkerboard: 4 columns by 7 rows, 14 bumps for
+the die, VDD and VSS in a checkerboard: 4 columns by 6 rows, 12 bumps for
 each rail. The M8 and M9 pair pitch divides the bump pitch eight times, and
 the grid puts the middle of one pair under every bump column and row, so a
 16 um bump pad covers three M9 straps of its own net. The power grid step
@@ -273,10 +277,10 @@ collects and its resistance per micron:
 
 The top mesh does most of the work. M9 is thin (0.4 ohm a square), and each
 rail has its straps at a quarter of the width (1.6 um in 6.25 um), so it acts
-as a sheet of 1.56 ohm a square in each direction. A bump feeds the 5,000 um2
-around it, about 11 mA. Spreading from a 16 um pad to the 40 um radius of
-that area drops I Rs (ln(b/a) - 1/2) / 2 pi, about 3.0 mV. The whole stack
-then drops about 4.5 mV, a quarter of the limit, which leaves room for the
+as a sheet of 1.56 ohm a square in each direction. A bump feeds the 6,000 um2
+around it, about 13 mA. Spreading from a 16 um pad to the 44 um radius of
+that area drops I Rs (ln(b/a) - 1/2) / 2 pi, about 3.8 mV. The whole stack
+then drops about 5.3 mV, a third of the limit, which leaves room for the
 denser current under the macros and at the clock root. A solve of an earlier
 placement with the layout tool's grid analysis, at 0.7 V, 200 mW in all (an
 activity of 0.2 on every net, so about half again the planned load) and the
@@ -284,6 +288,59 @@ macro powers above, gave 7 to 10 mV over most of the die. Its peaks, up to
 62 mV, sit at the root clock muxes and clock gates, which drive their whole
 clock nets alone until the tree is built. Sign-off judges the drop after
 routing, on the workload's own power.
+
+The macros join the grid only through the M5 straps that cross their M4
+supply pins. A bank (16.72 um wide) gets three or four pairs of the core's,
+with 327 to 440 vias for each rail. A register file is 8.36 um wide and gets
+one pair, so all of the track memory's current went through one strap and 18
+vias (44 on each record memory). That made the track memory the worst point
+of VDD in every mode, and in capture it missed the limit (3.59% on VDD,
+3.45% on VSS, run ir-signoff-2). The register files therefore have a grid of
+their own, with pairs at a third of the core's pitch. The first pair stands
+1.5 um inside the west edge, which leaves the tracks to the signal pins
+free, and the grid has no halo, so the core's straps beside the memories
+keep their vias to the rails (the default halo had removed 23 via stacks next
+to the track memory). Each register file now has four pairs, 72 vias on the
+track memory's VDD and 176 on each record memory's.
+
+The drop depends on how a macro's current enters its pins. The fake macros
+have no internal grid, and our grid analysis spreads each macro's current
+evenly over the vias on its pins, while the sign-off's joins all of a
+macro's supply pins in one node. ``make check-ir`` judges with the pins
+joined, as the sign-off does, and reports the even spread beside it as a
+bound. On the signed-off layout the two differ by 5 to 9 mV at the worst
+macro, and by less than 0.7 mV at 99% of the standard cells.
+
+.. list-table:: Worst static drop at 1.25 times each mode's power, VDD / VSS (%), limit 3
+   :header-rows: 1
+
+   * - Mode (power)
+     - Run ir-signoff-2
+     - Run ir-regrid
+     - Run ir-rebuild
+   * - func (135.8 mW)
+     - 2.22 / 2.21
+     - 2.13 / 2.21
+     - 2.13 / 2.21
+   * - shift (89.6 mW)
+     - 2.21 / 2.12
+     - 1.46 / 1.52
+     - 1.46 / 1.52
+   * - capture (142.9 mW)
+     - **3.59 / 3.45**
+     - 2.28 / 2.30
+     - 2.28 / 2.30
+
+Functional power is the full-load workload's activity (standard cells
+30.1 mW) with each macro at its Liberty power plus the estimate of the
+limits file (3.5 mW for a bank, 2 mW for a register file), as the sign-off
+adds them. Shift takes the scan shift simulation's activity averaged over
+the 10 ns test period. A capture pulse reaches all four groups at once,
+where shift staggers them by a quarter period. Every cell and macro then
+spends the energy of a whole shift period within one quarter, so capture
+takes four times the switching and internal power of the shift activity,
+with leakage and the estimates unchanged. That also bounds any quarter of a
+shift period.
 
 Clocks and gating
 -----------------

@@ -55,6 +55,19 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name macros -macro -default -voltage_domains CORE -halo $macro_halo
 add_pdn_connect -grid macros -layers {M4 M5}
 
+# Register files
+# A register file is 8.36 um wide, so it gets a single M5 pair of the core's, and its whole
+# current goes through one strap (18 vias on the track memory). Their own grid puts pairs at a
+# third of the core's pitch over them, the first 1.5 um from the west edge, where the signal pins
+# are. Without a halo, the core's straps beside them keep their vias down to the rails.
+lassign $strap(M5) width spacing pitch
+define_pdn_grid -name register_files -macro -cells {fakeregfile_64x64 fakeregfile_128x64} \
+  -voltage_domains CORE -halo 0
+add_pdn_stripe -grid register_files -layer M5 -width $width -spacing $spacing -pitch [expr {$pitch / 3.0}] \
+  -offset 1.5
+add_pdn_connect -grid register_files -layers {M4 M5}
+add_pdn_connect -grid register_files -layers {M5 M6}
+
 pdngen
 
 # Feed points for sign-off: each bump feeds the M9 straps of its net that lie under its pad
