@@ -249,11 +249,12 @@ detailed_placement
 # Macro clock pins on the register tree
 # Each macro clock pin gets a buffer of its own at the rows nearest to it, which drives the long
 # wire up the macro's side, and a feed buffer beside the net that it taps, ahead of the macro's
-# clock gate where it has one, so that neither wire loads the tree. The tap is a branch off the
-# root or a tree net below the top levels, whichever brings the pin nearest to its master's lead
-# before the mean arrival of the registers that drive the macro at the slow corner. The placement
-# estimate puts the long wire at about twice what extraction finds, so the lead comes out
-# larger after routing.
+# clock gate where it has one, so that neither wire loads the tree. The gates of the masters in
+# macro_gates_at_taps go on the tap instead, ahead of the feed buffer, so that the wire out to the
+# macro rests between accesses. The tap is a branch off the root or a tree net below the top
+# levels, whichever brings the pin nearest to its master's lead before the mean arrival of the
+# registers that drive the macro at the slow corner. The placement estimate puts the long wire at
+# about twice what extraction finds, so the lead comes out larger after routing.
 set register_clock_pins {}
 foreach pin [all_registers -clock_pins] {
   dict set register_clock_pins [get_full_name $pin] 1
@@ -298,8 +299,28 @@ foreach tap $macro_taps {
   lassign [[[$root getFirstOutput] getInst] getLocation] x y
   set feed [insert_buffer -buffer_cell $macro_clock_buffer -load_pins [pin_of $hang] \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name macro_clock_feed -net_name macro_clock_feed]
-  set lead [dict get $macro_clock_leads [[[$iterm getInst] getMaster] getName]]
-  lappend macro_buffers [list [pin_of $iterm] $root $drivers [$block findInst [get_full_name $buffer]] [$block findInst [get_full_name $feed]] $lead]
+  set master [[[$iterm getInst] getMaster] getName]
+  set lead [dict get $macro_clock_leads $master]
+  set buffer [$block findInst [get_full_name $buffer]]
+  set feed [$block findInst [get_full_name $feed]]
+  set gate [$hang getInst]
+  if {$master in $macro_gates_at_taps && [string match ICG* [[$gate getMaster] getName]]} {
+    set feed_net [[$feed findITerm Y] getNet]
+    $hang disconnect
+    $hang connect $root
+    [$feed findITerm A] disconnect
+    [$feed findITerm A] connect [[$gate findITerm GCLK] getNet]
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $feed_net
+    $gate setLocation {*}[$feed getLocation]
+    set feed $gate
+  }
+  lappend macro_buffers [list [pin_of $iterm] $root $drivers $buffer $feed $lead]
+}
+
+proc clock_input {inst} {
+  set input [$inst findITerm A]
+  expr {$input eq "NULL" ? [$inst findITerm CLK] : $input}
 }
 
 # The earliest tap is a branch buffer on the root, since the mux that drives the root is too
@@ -308,7 +329,7 @@ dict for {root nets} $candidates {
   set feeds {}
   foreach tap $macro_buffers {
     if {[lindex $tap 1] eq $root} {
-      lappend feeds [get_pins [[lindex $tap 4] getName]/A]
+      lappend feeds [pin_of [clock_input [lindex $tap 4]]]
     }
   }
   lassign [[[$root getFirstOutput] getInst] getLocation] x y
@@ -324,7 +345,7 @@ proc driver_arrival {drivers corner} {
 }
 
 proc move_feed {feed net} {
-  set input [$feed findITerm A]
+  set input [clock_input $feed]
   $input disconnect
   $input connect $net
   $feed setLocation {*}[[[$net getFirstOutput] getInst] getLocation]
@@ -345,7 +366,7 @@ for {set pass 0} {$pass <= $macro_tap_passes} {incr pass} {
   set moves {}
   foreach tap $macro_buffers {
     lassign $tap pin root drivers buffer feed lead
-    set current [[$feed findITerm A] getNet]
+    set current [[clock_input $feed] getNet]
     set error [expr {[clock_arrival $pin slow] - [driver_arrival $drivers slow] + $lead}]
     if {![dict exists $closest $feed] || abs($error) < [lindex [dict get $closest $feed] 0]} {
       dict set closest $feed [list [expr {abs($error)}] $current]

@@ -90,6 +90,10 @@ set macro_clock_leads {fakeram_256x128 60.0 fakeregfile_64x64 0.0 fakeregfile_12
 set macro_tap_skip_levels 2
 set macro_tap_reach 250.0
 set macro_tap_passes 6
+# The bin-store SRAMs' gates sit on their taps, ahead of the feed buffer and the long wire, which
+# then rest between accesses. The register files' gates stay at the macros, since their enables
+# come from ports with little slack.
+set macro_gates_at_taps {fakeram_256x128}
 
 # Test clock balance
 set test_clock_delay_cell BUFx4_ASAP7_75t_L
