@@ -199,14 +199,23 @@ check-floorplan: $(BUILD)/floorplan/floorplan.def $(BUILD)/place/$(TOP).def $(BU
 
 # The routed design: macros, supplies, routes and the router's report once, then constraints and
 # slack in each mode. Every part runs, and the target fails if any did.
-check-route: $(BUILD)/$(LAST)/$(TOP).odb $(BUILD)/$(LAST)/$(TOP).spef $(LAST_DRC)
+check-route: $(BUILD)/$(LAST)/$(TOP).odb $(BUILD)/$(LAST)/$(TOP).def $(BUILD)/$(LAST)/$(TOP).spef $(LAST_DRC)
 	failed=0; \
 	PART=layout DB=$(BUILD)/$(LAST)/$(TOP).odb DRC=$(LAST_DRC) \
 	  $(LAYOUT) scripts/check_route.tcl || failed=1; \
+	mkdir -p $(CHECKS)/route; \
 	for mode in func shift capture; do \
-	  PART=timing MODE=$$mode DB=$(BUILD)/$(LAST)/$(TOP).odb SPEF=$(BUILD)/$(LAST)/$(TOP).spef PENDING=signoff/pending \
-	    $(LAYOUT) scripts/check_route.tcl || failed=1; \
+	  PART=timing TIMING_CHECKS=constraints MODE=$$mode CORNER=SS DB=$(BUILD)/$(LAST)/$(TOP).odb \
+	    SPEF=$(BUILD)/$(LAST)/$(TOP).spef PENDING=signoff/pending \
+	    $(LAYOUT) scripts/check_route.tcl > $(CHECKS)/route/$$mode.constraints.log 2>&1 & \
+	  for corner in SS FF; do \
+	    PART=timing TIMING_CHECKS=slack MODE=$$mode CORNER=$$corner DEF=$(BUILD)/$(LAST)/$(TOP).def \
+	      SPEF=$(BUILD)/$(LAST)/$(TOP).spef PENDING=signoff/pending \
+	      $(TIMING) scripts/check_route.tcl > $(CHECKS)/route/$$mode.$$corner.log 2>&1 & \
+	  done; \
 	done; \
+	for job in $$(jobs -p); do wait $$job || failed=1; done; \
+	grep -h '^\(FAIL\|open\|pass\|check_route\)' $(CHECKS)/route/*.log; \
 	test $$failed -eq 0
 
 # Scan shift simulation through every chain, on the final netlist (clock tree, repair and hold
@@ -506,18 +515,21 @@ own-checks:
 	echo "own-checks: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Sign-off: the layout from a clean checkout to GDS, the whole command on it, its worst paths,
-# then the own checks. All run even if one fails. The command compares its main figures with
-# runs/signoff.csv; after a change that moves them, RECORD=1 writes them there instead.
-SIGNOFF_JOBS := 4
+# Sign-off: the layout from a clean checkout to GDS, then the whole command and the own checks
+# side by side, and the run's worst paths. All run even if one fails. The command compares its
+# main figures with runs/signoff.csv; after a change that moves them, RECORD=1 writes them there
+# instead.
+SIGNOFF_JOBS := 6
 SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)
 RECORD :=
 
 signoff: $(BUILD)/$(LAST)/$(TOP).def $(BUILD)/$(LAST)/$(TOP).gds
 	status=0; \
+	$(MAKE) own-checks > $(BUILD)/own-checks.log 2>&1 & checks=$$!; \
 	$(SIGNOFF) $(CONFIG) -j $(SIGNOFF_JOBS) $(if $(RECORD),--record) || status=1; \
+	wait $$checks || status=1; \
+	tail -n 1 $(BUILD)/own-checks.log; \
 	$(MAKE) worst-paths || status=1; \
-	$(MAKE) own-checks || status=1; \
 	test $$status -eq 0
 
 # Hand-off set

@@ -352,6 +352,25 @@ or its test clock and give the register port reg_clk or a test clock. The
 layout keeps these cells as the RTL chose them. The tree is built
 after placement, so timing here takes the clocks as ideal.
 
+The tree script (flow/cts.tcl) builds each group's register tree a few
+buffers after its root mux and hangs the macros' clock pins on it afterwards,
+each through a buffer at the rows nearest the pin and a feed buffer on the
+tree net that brings it nearest its lead (60 ps ahead of its registers for a
+bank SRAM, none for a register file). A bank SRAM's own clock gate sits on
+that tap, ahead of the feed buffer and the long wire up the macro's side, so
+the wire rests between accesses; the register files keep their gates at the
+macro, since their enables come from ``rec_ready`` with little slack. In
+capture ``scan_clk0`` reaches every group, group 0 straight into its root mux
+and the others through a test mux first, so each group's test clock input
+gets delay stages until its registers meet the latest group's mean arrival
+within 6 ps at placement. The functional clock does not pass these stages.
+In shift the constraints cut the unselected ``scan_clk0`` input of the test
+muxes, whose AO22 arcs carry no select condition, so that each group is timed
+on its own scan clock alone. ``make check-clocks`` reports every mode: in
+shift each scan clock's insertion delay and skew in its group and the
+stagger between groups at the registers, in capture the capture clock per
+group (runs/2026-12-21-closure.rst).
+
 The RTL instantiates 141 clock gates (ICGx2), each with scan_en on its test
 enable, and synthesis keeps every one of them:
 

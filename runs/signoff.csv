@@ -1,5 +1,6 @@
 name,figure,value
 tianguan_ccc,bench_batch_latency,16
+tianguan_ccc,bench_event_capacity_cycles,386
 tianguan_ccc,bench_event_cycles,648
 tianguan_ccc,bench_lanes,5
 tianguan_ccc,bench_tracks_per_event,20
@@ -9,7 +10,7 @@ tianguan_ccc,cell_area_um2,18642.4
 tianguan_ccc,core_area_um2,36050.5
 tianguan_ccc,die_area_um2,75030.3
 tianguan_ccc,excepted_endpoints,184
-tianguan_ccc,exceptions,13
+tianguan_ccc,exceptions,14
 tianguan_ccc,hold_slack_ns,0.000886
 tianguan_ccc,max_delays_ns,10.693
 tianguan_ccc,period_ns,0.693

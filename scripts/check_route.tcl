@@ -1,6 +1,11 @@
 # Routed design check for CI
-# Reads DB (routed database) and PART from the environment. PART layout also reads DRC (the
-# router's report); PART timing reads MODE, SPEF and PENDING (the sign-off's list of open items).
+# Reads PART from the environment. PART layout reads DB (routed database) and DRC (the router's
+# report); PART timing reads DB or DEF, MODE, CORNER, SPEF and PENDING (the sign-off's list of open
+# items), and TIMING_CHECKS.
+# The slack runs in OpenROAD's timer on the DEF, one corner a session: the router's timer reads the
+# AO22 clock muxes and some complex gates a few ps apart from the sign-off's, and the port budgets
+# count from the register nearest the mean clock arrival, which those few ps can change. In capture
+# at FF that moved an output's hold by 31 ps (rec_data[113]).
 
 source flow/settings.tcl
 set failures 0
@@ -35,14 +40,36 @@ if {$part ni {layout timing}} {
   error "check_route: PART is layout or timing, not $part"
 }
 
-define_corners SS FF
-foreach file $liberty_files {
-  read_liberty -corner SS $file
+# The timing part times one corner (CORNER, SS or FF) in a session of its own, as the sign-off
+# does: with both corners loaded, the port budgets count from one register picked for both, and
+# paths from and to ports moved by up to 17 ps against the sign-off's.
+if {$part eq "timing"} {
+  set corners [list $::env(CORNER)]
+} else {
+  set corners {SS}
 }
-foreach file $fast_liberty_files {
-  read_liberty -corner FF $file
+if {[lindex $corners 0] ni {SS FF}} {
+  error "check_route: CORNER is SS or FF, not [lindex $corners 0]"
 }
-read_db [input_file database $::env(DB)]
+define_corners {*}$corners
+set corner_files [dict create SS $liberty_files FF $fast_liberty_files]
+foreach corner $corners {
+  foreach file [dict get $corner_files $corner] {
+    read_liberty -corner $corner $file
+  }
+}
+if {[info exists ::env(DEF)]} {
+  foreach file $lef_files {
+    read_lef $file
+  }
+  read_def [input_file layout $::env(DEF)]
+} else {
+  read_db [input_file database $::env(DB)]
+}
+# TIMING_CHECKS picks the timing part's checks: constraints (queries and unconstrained
+# endpoints), slack or both. OpenROAD's check_setup calls every D pin that scan_en's case analysis cuts off in shift
+# unconstrained, so the constraint checks run in the router's timer and the slack in OpenROAD's.
+set checks [expr {[info exists ::env(TIMING_CHECKS)] ? $::env(TIMING_CHECKS) : "constraints slack"}]
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 puts "read: [llength [$block getInsts]] instances, [llength [$block getNets]] nets"
@@ -164,8 +191,7 @@ if {$part eq "layout"} {
       return $found
     }]
   }
-  read_spef -corner SS [input_file parasitics $::env(SPEF)]
-  read_spef -corner FF $::env(SPEF)
+  read_spef -corner [lindex $corners 0] [input_file parasitics $::env(SPEF)]
   set ::clock_tree_built 1
   read_sdc [input_file constraints constraints/$mode.sdc]
   foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells get_lib_pins} {
@@ -178,52 +204,58 @@ if {$part eq "layout"} {
   # sign-off does not time: the selects are test_mode, which is static, and scan_en, which the
   # test protocol changes only in a period without clock pulses (Plan, "Clocks and modes").
   set_disable_inferred_clock_gating [get_cells *clock_mux*]
-  check [expr {![llength $::unmatched]}] "every object query of the $mode constraints finds something[expr {[llength $::unmatched] ? ": [first $::unmatched]" : ""}]"
-  # Unconstrained endpoints count as a miss unless each is an input bit that reads nothing (the
-  # interface's reserved bits, which the sign-off configuration lists as unread inputs) or the
-  # open items list them. The timer calls an input port that drives nothing an endpoint.
-  sta::redirect_string_begin
-  set constrained [check_setup -verbose -unconstrained_endpoints]
-  set text [sta::redirect_string_end]
-  puts -nonewline $text
-  set unread {}
-  set others {}
-  if {!$constrained} {
-    foreach line [split $text "\n"] {
-      set name [string trim $line]
-      if {$name eq "" || [string match "Warning:*" $name]} continue
-      set bterm [$block findBTerm $name]
-      if {$bterm ne "NULL" && [$bterm getIoType] eq "INPUT" && \
-          ([$bterm getNet] eq "NULL" || [llength [[$bterm getNet] getITerms]] == 0)} {
-        lappend unread $name
-      } else {
-        lappend others $name
+  if {"constraints" in $checks} {
+    check [expr {![llength $::unmatched]}] "every object query of the $mode constraints finds something[expr {[llength $::unmatched] ? ": [first $::unmatched]" : ""}]"
+    # Unconstrained endpoints count as a miss unless each is an input bit that reads nothing (the
+    # interface's reserved bits, which the sign-off configuration lists as unread inputs) or the
+    # open items list them. The timer calls an input port that drives nothing an endpoint.
+    sta::redirect_string_begin
+    set constrained [check_setup -verbose -unconstrained_endpoints]
+    set text [sta::redirect_string_end]
+    puts -nonewline $text
+    set unread {}
+    set others {}
+    if {!$constrained} {
+      foreach line [split $text "\n"] {
+        set name [string trim $line]
+        if {$name eq "" || [string match "Warning:*" $name]} continue
+        set bterm [$block findBTerm $name]
+        if {$bterm ne "NULL" && [$bterm getIoType] eq "INPUT" && \
+            ([$bterm getNet] eq "NULL" || [llength [[$bterm getNet] getITerms]] == 0)} {
+          lappend unread $name
+        } else {
+          lappend others $name
+        }
+      }
+      if {![llength $unread] && ![llength $others]} {
+        check 0 "check_setup in mode $mode failed, and its list of unconstrained endpoints could not be read"
       }
     }
-    if {![llength $unread] && ![llength $others]} {
-      check 0 "check_setup in mode $mode failed, and its list of unconstrained endpoints could not be read"
+    if {[llength $unread]} {
+      puts "note: [llength $unread] input bits read nothing and time nothing in mode $mode: [first $unread]"
     }
-  }
-  if {[llength $unread]} {
-    puts "note: [llength $unread] input bits read nothing and time nothing in mode $mode: [first $unread]"
-  }
-  set item tianguan_ccc:constrained:unconstrained/$mode
-  set covered 0
-  foreach key $listed {
-    if {[string match $key $item]} {
-      set covered 1
+    set item tianguan_ccc:constrained:unconstrained/$mode
+    set covered 0
+    foreach key $listed {
+      if {[string match $key $item]} {
+        set covered 1
+      }
     }
-  }
-  if {[llength $others] && $covered} {
-    puts "open: [llength $others] unconstrained endpoints in mode $mode ([first $others]), listed as $item"
-  } else {
-    check [expr {![llength $others]}] "no unconstrained endpoint in mode $mode[expr {[llength $others] ? ": [first $others]" : ""}]"
+    if {[llength $others] && $covered} {
+      puts "open: [llength $others] unconstrained endpoints in mode $mode ([first $others]), listed as $item"
+    } else {
+      check [expr {![llength $others]}] "no unconstrained endpoint in mode $mode[expr {[llength $others] ? ": [first $others]" : ""}]"
+    }
+
   }
 
   # Slack against the open items
-  foreach corner {SS FF} {
+  if {"slack" ni $checks} {
+    set corners {}
+  }
+  foreach corner $corners {
     foreach side {max min} kind {setup hold} {
-      set path [lindex [find_timing_paths -path_delay $side -scenes $corner -sort_by_slack] 0]
+      set path [lindex [find_timing_paths -path_delay $side -corner $corner -sort_by_slack] 0]
       if {$path eq ""} {
         check 0 "$kind in mode $mode at $corner has no timed path"
         continue
