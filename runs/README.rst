@@ -285,6 +285,126 @@ Records of the deciding runs are beside this file.
      - 0
      - 14,602
      - flow correlation
+   * - base-rebuild
+     - 5
+     - ECO, committed flow with the shift cut
+     - +5.2
+     - 0
+     - +6.6 (FF)
+     -
+     - 0
+     - 14,602
+     - closure
+   * - scan-domains
+     - 5
+     - ECO, chains ordered by clock net
+     - -180.9
+     - -10,010.7
+     - +6.2 (FF)
+     -
+     - 0
+     - 14,602
+     - closure
+   * - hold-after-route
+     - 5
+     - ECO, hold repaired on global routes only
+     - +1.3
+     - 0
+     - +2.5 (FF)
+     -
+     - 0
+     - 14,602
+     - closure
+   * - hold-after-route-setup
+     - 5
+     - ECO, the same with setup repaired after hold
+     - -0.1
+     - -0.1
+     - +2.7 (FF)
+     -
+     - 0
+     - 14,602
+     - closure
+   * - bank-hold-after-route
+     - 5
+     - ECO, bank SRAM inputs' hold on global routes
+     - +0.1
+     - 0
+     - +7.0 (FF)
+     -
+     - 0
+     - 14,602
+     - closure
+   * - capture-balance
+     - 5
+     - ECO, per-group capture clock balance
+     - +2.0; +6.8 (sign-off)
+     - 0
+     - +1.9 (shift, FF, sign-off)
+     -
+     - 0
+     - 14,602
+     - closure
+   * - record-lag-tree
+     - 5
+     - ECO, record memories aimed 30 ps late by the tree
+     - +0.7
+     - 0
+     - +2.6 (FF)
+     -
+     - 0
+     - 14,602
+     - closure
+   * - register-file-align
+     - 5
+     - ECO, register files brought to their lead on global routes
+     - +3.6
+     - 0
+     - +6.3 (FF)
+     -
+     - 0
+     - 14,602
+     - closure
+   * - align-grid-gates
+     - 5
+     - ECO, with the register file grid and the bank gates on taps
+     - +0.2
+     - 0
+     - +7.3 (FF)
+     -
+     - 0
+     - 14,602
+     - closure
+   * - align-early
+     - 5
+     - ECO, register files aimed 30 ps early, then aligned
+     - -48.3
+     - -489.5
+     - +7.5 (FF)
+     -
+     - 0
+     - 14,602
+     - closure
+   * - closure-c
+     - 5
+     - ECO on the sign-off's extraction, capture balance, register file grid
+     - +10.0 (sign-off)
+     - 0
+     - +3.4 (capture, FF, sign-off)
+     -
+     - 0
+     - 14,602
+     - closure
+   * - closure-d
+     - 5
+     - closure-c with the bank SRAMs' gates on their taps (final layout)
+     - +9.4 (sign-off)
+     - 0
+     - +2.3 (capture, FF, sign-off)
+     -
+     - 0
+     - 14,602
+     - closure
 
 From signoff-1 on, slack is the sign-off's (its own extraction) where the
 column says so, and the layout has the frozen outline.
