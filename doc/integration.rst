@@ -11,11 +11,11 @@ loads its configuration through a slow, asynchronous port on the south edge.
 The outline and pin positions given here are planning figures, and the LEF
 view is the reference.
 
-Figures from the layout name their run (runs/). The layout is the one that
-the sign-off passed in run signoff-2. The timing figures of this page come
-from the hand-off reports of run handoff-1 on that layout, which use the
-flow's own extraction and so differ from the sign-off's by a few ps
-(runs/2026-12-21-handoff.rst).
+Figures from the layout name their run (runs/). The layout is the final one,
+run closure-d. The timing figures of this page come from its hand-off
+reports, which read the sign-off's extraction in the router's timer and so
+can differ from the sign-off's by a few ps, most on paths from and to ports
+(runs/2026-12-21-flow-correlation.rst).
 
 Neighbours
 ----------
@@ -324,7 +324,7 @@ derates. The chip's tree balances against the mean. Spread is the largest
 less the smallest insertion over all registers of the clock. The memories'
 clock pins are tapped ahead of the registers on purpose, by up to 60 ps at
 the bank SRAMs, and are left out. Each corner was timed in a session of its
-own (run handoff-1).
+own (run closure-d).
 
 .. list-table:: Insertion delay at the registers, mean (spread), ps
    :header-rows: 1
@@ -339,45 +339,45 @@ own (run handoff-1).
    * - func
      - ``core_clk``
      - 23,509
-     - 342.1 (50.0)
-     - 252.0 (39.1)
-     - 201.3 (34.4)
+     - 341.1 (47.3)
+     - 251.9 (37.5)
+     - 201.6 (34.3)
    * - func
      - ``reg_clk``
      - 77
-     - 373.8 (3.2)
-     - 277.8 (2.8)
-     - 221.6 (2.7)
+     - 374.7 (2.7)
+     - 279.4 (2.5)
+     - 223.4 (2.2)
    * - shift
      - ``shift_clk0``
      - 5,876
-     - 390.7 (22.6)
-     - 287.2 (20.0)
-     - 229.4 (19.0)
+     - 419.0 (23.4)
+     - 307.7 (21.1)
+     - 245.3 (19.9)
    * - shift
      - ``shift_clk1``
      - 5,888
-     - 401.9 (24.9)
-     - 293.4 (19.8)
-     - 233.5 (17.8)
+     - 399.6 (26.4)
+     - 291.6 (21.1)
+     - 231.4 (19.8)
    * - shift
      - ``shift_clk2``
      - 5,879
-     - 413.3 (29.6)
-     - 304.6 (23.2)
-     - 244.3 (20.2)
+     - 416.8 (28.1)
+     - 307.9 (22.6)
+     - 246.5 (20.8)
    * - shift
      - ``shift_clk3``
      - 5,943
-     - 376.4 (28.9)
-     - 274.6 (27.3)
-     - 218.1 (24.7)
+     - 378.2 (29.8)
+     - 276.9 (28.6)
+     - 220.7 (25.9)
    * - capture
      - ``capture_clk``
      - 23,586
-     - 391.4 (58.8)
-     - 287.1 (46.3)
-     - 228.6 (39.2)
+     - 413.1 (57.0)
+     - 303.3 (44.4)
+     - 241.5 (39.2)
 
 The test clocks pass the clock muxes, which the timer crosses on every input
 whatever the select. For the shift and capture rows the report cuts the
@@ -470,7 +470,7 @@ the complement of the bit shifted in at ``scan_in[c]`` exactly when chain
 ``c`` is odd in length, and the chain description gives each flop's
 inversion from ``scan_in`` and to ``scan_out``. The shift simulation of the
 final netlist passes through every chain with the functional inputs changing
-at random (scan-sim, on the layout of signoff-2).
+at random (scan-sim, on the layout of closure-d).
 
 Supplies and power
 ------------------
@@ -496,7 +496,7 @@ chip's bumps must land.
 The block's static drop is held to 3% per rail at 1.25 times full-load
 power, counted from the bumps. Any drop ahead of the bumps is outside that
 figure. The macros' views give no usable power, so the plan and the own
-shift drop check take an estimate for each macro: 3.5 mW for each 256x128
+drop check add an estimate for each macro to its Liberty power: 3.5 mW for each 256x128
 bank SRAM (18 of them, 63 mW) and 2 mW for each 1R1W register file (the track memory
 and the two record memories, 6 mW), 69 mW in all. The sign-off's full-load
 drop analysis counted 107.7 mW for the memories in its 137 mW (signoff-2),
@@ -509,15 +509,18 @@ more than these estimates.
    * - Figure
      - Value
      - Run
-   * - static drop at full load (137 mW), VDD and VSS
-     - 1.76% and 1.78% of 0.7 V, so about 2.2% at 1.25 times
-     - signoff-2
-   * - static drop at 1.25 times shift power (80.5 mW), VDD and VSS
-     - 2.46% and 2.32%
-     - own checks on the layout of signoff-2
+   * - static drop at 1.25 times full load (135.2 mW), VDD and VSS
+     - 2.13% and 2.20%, at the corner banks
+     - own checks on the layout of closure-d
+   * - static drop at 1.25 times shift power (89.4 mW), VDD and VSS
+     - 1.46% and 1.52%, at the corner banks
+     - own checks on the layout of closure-d
+   * - static drop at 1.25 times capture power (142.0 mW, all four groups in one quarter period), VDD and VSS
+     - 2.27% and 2.29%, at the record memories
+     - own checks on the layout of closure-d
    * - standard-cell power at full load and idle, TT
-     - 30.061 mW and 4.333 mW (14.41%, limit 15%)
-     - own checks on the layout of signoff-2
+     - 29.245 mW and 3.861 mW (13.20%, limit 15%)
+     - own checks on the layout of closure-d
 
 Full load is the testbench's workload. Idle, with clocks running and no
 input, the standard cells draw at most 15% of their full-load power, which
@@ -527,7 +530,7 @@ Hand-off set
 ------------
 
 ``make handoff`` writes the hand-off set into ``build/handoff/`` from the
-layout after the ECO (``build/eco``), the one that the sign-off passed. None
+layout after the ECO (``build/eco``), the final one. None
 of it is committed. From a clean checkout it builds the whole flow first. On
 a built layout it takes about a minute, and about five when the GDS, the
 views and the power, shift simulation and drop checks are made again.
@@ -617,16 +620,13 @@ Known weaknesses and open items
      - Figure
      - Run
    * - Thin timing margins
-     - functional setup +9.5 ps at SS and capture hold +0.9 ps at FF at the sign-off. The hand-off reports read +4.6 ps and +2.0 ps with the flow's extraction.
-     - signoff-2, handoff-1
+     - functional setup +9.4 ps at SS, on the record memories' enables from ``rec_ready``, and hold +2.3 ps at least (capture, FF), at the sign-off's slack check
+     - closure-d
    * - Hold inside the block at the chip level
-     - not yet timed flat with the chip; the block's smallest hold margin is +0.9 ps (capture, FF)
-     - signoff-2
+     - not yet timed flat with the chip; the block's smallest hold margin is +2.3 ps (capture, FF)
+     - closure-d
    * - Memory timing
      - the memories have typical views only, so every path through them carries a 10% derate and the Liberty arcs through them are estimates
-     - signoff-2
-   * - Clock muxes in the test modes
-     - the timer lets every scan clock through the muxes, so shift and capture are timed with pessimism against clocks that the muxes do not select
      - signoff-2
    * - Timing model
      - the Liberty views leave out path exceptions with ``-through`` or ``-to``, so arcs of the register port crossing may be tighter than the block needs
@@ -634,18 +634,18 @@ Known weaknesses and open items
    * - Memory power is estimated
      - 69 mW for the 21 macros by the planning estimates, 107.7 mW in the sign-off's power analysis; neither rests on a measured memory
      - signoff-2
-   * - Drop reports per mode
-     - only the sign-off's full-load drop and the shift drop check exist; reports with maps for func, shift and capture are to replace the shift log in ``ir/``
-     - open
+   * - Drop at the macros
+     - the fake macros do not model how current enters their pins; with it spread evenly over the pins' vias instead of joined, a corner bank reads 3.28% at full load and the record memories 3.77% in capture
+     - ir-rebuild
    * - Single extraction
      - SS, TT and FF share one SPEF, since the kit has one rule set
      - handoff-1
    * - Equivalence
      - proved in settled mode with free registers, not register by register (Verification, "Equivalence"); a fault that reaches the state through an output gave no answer in 14 minutes
-     - own checks on the layout of signoff-2
+     - own checks on the layout of closure-d
    * - Mutants
-     - three mutants of the RTL survive the sign-off's draw, none of them observable (Verification, "Coverage and mutants")
+     - two mutants of the RTL survive the sign-off's draw, which no input sequence reaches (Verification, "Coverage and mutants")
      - signoff-2
    * - Turnaround
-     - the whole sign-off takes 2 hours 19 minutes on six cores, and a change to any flow setting reruns the flow from synthesis (about ten minutes)
-     - signoff-2
+     - the whole sign-off takes about two and a half hours on six cores, and a change to any flow setting reruns the flow from synthesis (about ten minutes)
+     - signoff-2, signoff-3
