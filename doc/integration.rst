@@ -576,7 +576,7 @@ it was written, so its hash changes whenever it is made again.
      - Result of the shift simulation.
    * - ``ir/``
      - as given
-     - Static drop reports. For now the shift drop check's log. The Makefile's ``HANDOFF_IR`` lists these files, so the reports of each mode can be handed over in its place.
+     - Static drop of each mode (``func``, ``shift``, ``capture``): the check's log, a report of each rail's worst drop and its place, and a map.
    * - ``MANIFEST``
      - set
      - Each file with its size, SHA-256, item, mode, corner and the script that wrote it, under the run name, the commit, ``git describe``, whether the tree was clean, and the layout's hash.
