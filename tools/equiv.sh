@@ -1,27 +1,44 @@
 #!/bin/bash
-# Equivalence of a netlist of the flow with the RTL, proved by eqcheck
-# Usage: tools/equiv.sh OUT NETLIST STAGES SOURCES...
-#   OUT      folder for the inputs, the job, the log and the report (emptied first)
-#   NETLIST  the netlist to prove, with its scan chains and clock tree
-#   STAGES   the synthesis stages (gatesyn -stages), which guide the search
-#   SOURCES  the RTL, in reading order
-# The reference is the RTL as gatesyn writes it for the checker, with the macros as boxes of their
-# Liberty views. Functional mode holds scan_en and test_mode low; scan_out stays compared, since
-# the RTL ties it low and the netlist gates it off with test_mode. The reference names its word
-# registers by cell rather than by net, so registers are not paired by name: mode settled frees
-# them, and the claim is that both designs agree a few clocks after any start. Only exit 0 of
-# eqcheck passes.
+# Equivalence of a netlist of the flow with the RTL, proved twice by eqcheck
+# Usage: tools/equiv.sh [--must-differ] OUT NETLIST SYNTHESIS SOURCES...
+#   --must-differ  pass only if both proofs end in a difference (exit 1), for a bad netlist
+#   OUT            folder for the inputs, the jobs, the logs and the reports (emptied first)
+#   NETLIST        the netlist to prove, with its scan chains and clock tree
+#   SYNTHESIS      the synthesis folder, with word_reference.v (synthesize -words) and stages/
+#   SOURCES        the RTL, in reading order
+# The paired proof takes the design as synthesis read it, in word cells, with its flip-flops and
+# clock gates under the netlist's instance names. Its job names no mode, so eqcheck pairs every
+# register by name and compares register by register from any state.
+# The settled proof takes the RTL as gatesyn ref writes it, read apart from the synthesis run, and
+# so also covers the bits that the word reference takes on trust (unread, equal or constant ones).
+# That reference names its word registers by cell, so nothing pairs by name and the proof frees
+# the registers: both designs agree a few clocks after any start.
+# Both run with scan_en and test_mode held at 0; scan_out stays compared, since the RTL ties it
+# low and the netlist gates it off with test_mode. Six clocks reach the design, so control_rule is
+# off. Only exit 0 of eqcheck passes (exit 1 under --must-differ).
 set -euo pipefail
 
+expect=0
+if [ "${1:-}" = --must-differ ]; then
+  expect=1
+  shift
+fi
 out=$1
 netlist=$(realpath "$2")
-stages=$(realpath "$3")
+synthesis=$(realpath "$3")
 shift 3
 sources=()
 for file in "$@"; do
   sources+=("$(realpath "$file")")
 done
 root=$(pwd)
+
+for input in "$synthesis/word_reference.v" "$synthesis/stages/hints.lec"; do
+  if [ ! -f "$input" ]; then
+    echo "equiv: $input is missing; rerun synthesis"
+    exit 1
+  fi
+done
 
 rm -rf "$out"
 mkdir -p "$out/in/lib"
@@ -41,9 +58,10 @@ for library in $libraries; do
   job_libraries+=("'in/lib/$name'")
   ref_libraries+=(--lib "$out/in/lib/$name")
 done
+job_libraries=$(IFS=,; echo "${job_libraries[*]}")
 
 # Reference from the RTL
-gatesyn ref --top tianguan_ccc "${ref_libraries[@]}" \
+gatesyn ref --threads 4 --top tianguan_ccc "${ref_libraries[@]}" \
   --findings "$out/in/ref.findings" -o "$out/in/ref.v" "${sources[@]}" > "$out/ref.log" 2>&1 \
   || { tail -20 "$out/ref.log"; echo "equiv: the reference was not written"; exit 1; }
 if grep -q '^stop' "$out/in/ref.findings"; then
@@ -56,34 +74,73 @@ fi
 grep -E '^(x|z|undriven|full_case|parallel_case|latch|init) ' "$out/in/ref.findings" || true
 
 cp "$netlist" "$out/in/net.v"
-cp -r "$stages" "$out/in/stages"
+cp "$synthesis/word_reference.v" "$out/in/words.v"
+cp -r "$synthesis/stages" "$out/in/stages"
 
-cat > "$out/job.yaml" <<EOF
-input_paths:
-  - ['in/ref.v', 'in/ref.v.boxes']
-  - ['in/net.v', 'in/ref.v.boxes']
-verilog_design1_top: 'tianguan_ccc'
+# Settings of both jobs
+common="verilog_design1_top: 'tianguan_ccc'
 verilog_design2_top: 'tianguan_ccc'
-liberty_files: [$(IFS=,; echo "${job_libraries[*]}")]
+liberty_files: [$job_libraries]
 golden_x: free
-mode: settled
-coarse_cells: true
 clock: [core_clk, reg_clk, scan_clk0, scan_clk1, scan_clk2, scan_clk3]
 control_rule: off
 constants: {scan_en: 0, test_mode: 0}
-hints: ['in/stages']
-threads: 8
-budget_wall_s: 3000
-report_json: report.json
-log_file: eqcheck.log
+threads: 4
+budget_rss_gb: 16"
+
+cat > "$out/paired.yaml" <<EOF
+input_paths:
+  - ['in/words.v']
+  - ['in/net.v']
+$common
+registers: paired
+coarse_cells: words
+budget_wall_s: 1200
+report_json: paired.json
+log_file: paired.log
 EOF
 
+cat > "$out/settled.yaml" <<EOF
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/ref.v.boxes']
+$common
+mode: settled
+coarse_cells: true
+hints: ['in/stages']
+budget_wall_s: 3000
+report_json: settled.json
+log_file: settled.log
+EOF
+
+# Both proofs run, also after a failure, so that a bad netlist is seen by each.
 cd "$out"
-status=0
-eqcheck --config job.yaml > stdout.txt 2>&1 || status=$?
-grep -E 'Verdict|pass|diagnosis' stdout.txt | tail -20 || true
-if [ "$status" -ne 0 ]; then
-  echo "equiv: eqcheck exit $status, no proof"
+failed=0
+for proof in paired settled; do
+  status=0
+  start=$(date +%s)
+  eqcheck --config $proof.yaml > $proof.out 2>&1 || status=$?
+  echo "equiv: $proof proof, eqcheck exit $status after $(( $(date +%s) - start )) s"
+  grep -E 'Verdict|diagnosis' $proof.out | tail -5 || true
+  if [ $proof = paired ] && [ -f paired.json ]; then
+    python3 -c 'import json
+registers = json.load(open("paired.json")).get("registers") or {}
+if "paired" in registers:
+    print("equiv: registers and clock gates paired:", registers["paired"], "unpaired:", registers.get("unpaired"))'
+  fi
+  [ "$status" -eq "$expect" ] || failed=1
+done
+
+if [ "$failed" -ne 0 ]; then
+  if [ "$expect" -eq 0 ]; then
+    echo "equiv: no proof"
+  else
+    echo "equiv: a proof did not end in a difference"
+  fi
   exit 1
 fi
-echo "equiv: pass"
+if [ "$expect" -eq 0 ]; then
+  echo "equiv: pass"
+else
+  echo "equiv: both proofs found the difference"
+fi

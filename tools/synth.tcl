@@ -36,9 +36,11 @@ if {[llength $gates]} {
 # estimate did, so synthesis aims at 93% of the period.
 set_layout_estimate -figures {aim 0.93}
 
-# The inner stages guide the equivalence checker from the RTL to the netlist; they leave the
-# netlist as it is.
-synthesize -effort high -stages $out/stages
+# The inner stages guide the equivalence checker from the RTL to the netlist, and the word
+# reference names its flip-flops as the netlist does, so that the checker pairs registers. Neither
+# changes the netlist. The reference keeps x where the RTL leaves a value open, since
+# read_rtl -undefined fixed could change the netlist.
+synthesize -effort high -stages $out/stages -words $out/word_reference.v
 
 report_results
 report_results > $out/results.txt

@@ -34,6 +34,9 @@ PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit -gui -no_init
 # Sign-off
 SIGNOFF = signoff run
 
-# Equivalence: tools/equiv.sh writes the reference with gatesyn and proves a netlist against it
-# with eqcheck; its words are the output folder, the netlist, the synthesis stages and the sources
+# Equivalence: tools/equiv.sh proves a netlist with eqcheck, once with registers paired against
+# the word reference of synthesis and once in mode settled against the RTL as gatesyn ref writes
+# it; its words are the output folder, the netlist, the synthesis folder and the sources. The
+# second form passes only if both proofs find a difference.
 EQUIV = tools/equiv.sh
+EQUIV_MUST_DIFFER = tools/equiv.sh --must-differ
