@@ -236,17 +236,17 @@ scan-sim-swapped: $(SCAN_NETLIST) $(SCAN_CHAINS)
 	  > $(BUILD)/scan/swapped/shift.log 2>&1; then exit 1; fi
 	grep -x 'scan shift: fail on chains 0 1' $(BUILD)/scan/swapped/shift.log
 
-# Equivalence of the last netlist with the RTL, functional mode, guided by the synthesis stages
+# Equivalence of the last netlist with the RTL in functional mode, with registers paired and again
+# with registers free
 equiv: $(BUILD)/$(LAST)/$(TOP).v $(BUILD)/synth/$(TOP).v
-	$(EQUIV) $(BUILD)/equiv $(BUILD)/$(LAST)/$(TOP).v $(BUILD)/synth/stages $(SOURCES)
+	$(EQUIV) $(BUILD)/equiv $(BUILD)/$(LAST)/$(TOP).v $(BUILD)/synth $(SOURCES)
 
-# The same proof on a copy of the netlist in which the buffer that drives reg_rdata[0] is an
-# inverter, which must end in a difference
+# The same proofs on a copy of the netlist in which the buffer that drives reg_rdata[0] is an
+# inverter, which must each end in a difference
 equiv-bad: $(BUILD)/$(LAST)/$(TOP).v $(BUILD)/synth/$(TOP).v
 	mkdir -p $(BUILD)/equiv_bad_input
 	python3 scripts/mutate_netlist.py --port reg_rdata[0] $(BUILD)/$(LAST)/$(TOP).v $(BUILD)/equiv_bad_input/$(TOP).v
-	if $(EQUIV) $(BUILD)/equiv_bad $(BUILD)/equiv_bad_input/$(TOP).v $(BUILD)/synth/stages $(SOURCES); then exit 1; fi
-	grep -q 'Verdict: NOT-EQUIVALENT' $(BUILD)/equiv_bad/stdout.txt
+	$(EQUIV_MUST_DIFFER) $(BUILD)/equiv_bad $(BUILD)/equiv_bad_input/$(TOP).v $(BUILD)/synth $(SOURCES)
 
 early: $(BUILD)/place/$(TOP).def
 	$(SIGNOFF) $(CONFIG) --early $<

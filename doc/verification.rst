@@ -530,28 +530,60 @@ Equivalence
 -----------
 
 ``make equiv`` proves the netlist of the last layout (after the ECO: scan
-chains, clock tree, hold buffers and resizing included) equal to the RTL with
-the equivalence tool, guided by the inner stages that synthesis writes. The
-reference is the RTL as synthesis reads it, with the macros compared at their
-pins. ``scan_en`` and ``test_mode`` are held at 0, so the claim covers
-functional mode only; ``scan_out`` stays compared, since the RTL ties it low
-and the netlist gates it with ``test_mode``. The registers are not paired by
-name (the reference names its word registers by cell), so the proof is of
-the settled kind: both designs agree a few clocks after any start. Glitches on
-clocks and resets are not looked for, since six clocks reach the design. The
-sign-off command runs an equivalence check of its own as well. ``make
-equiv-bad`` runs the same proof on a copy of the netlist in which the buffer
-that drives ``reg_rdata[0]`` is an inverter, and passes only if the tool
-finds the difference. It did, at ``reg_rdata[0]`` four clocks into a trace,
-in 2 minutes 22 seconds. A first bad copy, with the inverter that drives
-``rec_data[5]`` made a buffer, ended with no answer after 14 minutes (the
-tool found no relation between the registers), because that port's net also
-feeds the record writer's own hold logic, so the fault changes state as well
-as the pin. The proof then fails, as an open answer must, but names no
-difference: a fault that reaches the state through an output may cost the
-tool far more than one that stays at the pin.
+chains, clock tree, hold buffers and resizing included) equal to the RTL in
+two proofs, and passes only if both do. Each holds ``scan_en`` and
+``test_mode`` at 0, so the claim covers functional mode only, and compares
+the macros at their pins. ``scan_out`` stays compared, since the RTL ties it
+low and the netlist gates it with ``test_mode``. Glitches on clocks and resets
+are not looked for, since six clocks reach the design. The sign-off command
+runs an equivalence check of its own as well.
 
-The proof of the last netlist took 30 seconds on 8 threads.
+The first proof pairs the registers. Its reference is the design as synthesis
+read it, in word-level operators, with every flip-flop and clock gate under
+the instance name that it has in the netlist. Each register and clock gate of
+the netlist is paired by name with one of the reference, and the next values
+and outputs are compared from any state, so the proof goes register by
+register. The reference keeps an x where the RTL leaves a value open, and the
+netlist must agree whatever the x holds.
+
+Synthesis writes that reference in the same run as the netlist, and takes on
+trust the register bits that it leaves out (bits 31 to 25 of
+``captured_data`` and ``request_data``, which nothing reads). The second proof
+therefore starts from a reference that is read from the RTL apart from the
+synthesis run. That reference names its word registers by operator rather
+than by net, so nothing pairs by name, and the proof is of the settled kind:
+both designs agree a few clocks after any start. The inner stages that
+synthesis writes guide it.
+
+On the netlist of run closure-d, on 4 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Proof
+     - Registers
+     - Result
+     - Time
+   * - paired
+     - 23,733 paired (23,586 registers and 147 clock gates), none left over
+     - equivalent
+     - 8 s
+   * - settled
+     - free
+     - equivalent
+     - 33 s
+
+``make equiv-bad`` runs both proofs on a copy of the netlist in which the
+buffer that drives ``reg_rdata[0]`` is an inverter, and passes only if each
+finds the difference. The paired proof named ``reg_rdata[0]`` and the
+inverter after 8 seconds, the settled one after 2 minutes 29 seconds. Pairing
+also catches a fault that the settled proof could not. With the inverter that
+drives ``rec_data[5]`` made a buffer, the settled proof ended with no answer
+after 14 minutes (it found no relation between the registers), because that
+port's net also feeds the record writer's own hold logic, so the fault
+changes state as well as the pin. The paired proof found it in 5 seconds, at
+the port and at the data pin of ``u_record_writer.rec_data[5]``. That fault
+was a single run and is not part of the make target.
 
 Readings of the specification
 -----------------------------
