@@ -405,6 +405,16 @@ Records of the deciding runs are beside this file.
      - 0
      - 14,602
      - closure
+   * - signoff-3
+     - 5
+     - whole sign-off from a clean checkout, layout of closure-d
+     - +9.4 (sign-off)
+     - 0
+     - +2.3 (capture, FF)
+     -
+     - 0
+     - 14,602
+     - sign-off
 
 From signoff-1 on, slack is the sign-off's (its own extraction) where the
 column says so, and the layout has the frozen outline.
