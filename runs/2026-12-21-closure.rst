@@ -88,10 +88,26 @@ The functional clock does not pass these stages.
      - FF
      - 31.7
      - 12.6
+   * - signoff-3 (final)
+     - SS
+     - 57.0
+     - 35.5
+   * - signoff-3 (final)
+     - FF
+     - 39.2
+     - 17.9
 
 A stage in front of a mux input adds 15 to 35 ps at placement, so a group
 that is 15 ps early can't be brought nearer with this cell, and the
-remaining spread is mostly group 1 against group 2. The sign-off's capture
+remaining spread is mostly group 1 against group 2. The balance is judged on
+placement estimates, and on the final layout, where the bank SRAMs' gates
+moved onto their taps, it did not hold: group 1 stayed 17.5 ps early at
+placement and group 3's one stage came out about 18 ps late after routing,
+so at SS the group means are 35.5 ps apart, more than signoff-2's 29.0, and
+at FF 17.9 ps against 18.5. Balancing the groups again on the routed layout,
+with a delay cell of finer steps, is the next step and is not done. Capture
+hold still went from +0.9 to +2.3 ps at the sign-off, through the ECO's
+margins on the sign-off's extraction. The sign-off's capture
 hold at FF went from +0.9 ps to +3.9 ps on the layout capture-balance (run
 signoff-slack-7), and in the flow's timing no capture hold end stayed under
 +2.8 ps, where three had been under 0.
