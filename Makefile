@@ -24,7 +24,7 @@ CONSTRAINTS := constraints/func.sdc constraints/common.tcl
 SETTINGS := flow/settings.tcl
 
 .PHONY: all synth floorplan place picture check-floorplan early ci scan-sim scan-sim-swapped signoff-function \
-  cts route final gds eco views check-route equiv equiv-bad signoff worst-paths cell-breakdown own-checks doc-images
+  cts route final gds eco views check-route equiv equiv-bad signoff release worst-paths cell-breakdown own-checks doc-images
 
 all: place
 
@@ -527,6 +527,22 @@ signoff: $(BUILD)/$(LAST)/$(TOP).def $(BUILD)/$(LAST)/$(TOP).gds
 	status=0; \
 	$(MAKE) own-checks > $(BUILD)/own-checks.log 2>&1 & checks=$$!; \
 	$(SIGNOFF) $(CONFIG) -j $(SIGNOFF_JOBS) $(if $(RECORD),--record) || status=1; \
+	wait $$checks || status=1; \
+	tail -n 1 $(BUILD)/own-checks.log; \
+	$(MAKE) worst-paths || status=1; \
+	test $$status -eq 0
+
+# Release: from a clean checkout, the layout and the hand-off set first (its manifest named after
+# the release run), then the sign-off command with its release bars (every check, nothing open)
+# beside every own check, and the run's worst paths. All run even if one fails.
+RELEASE_RUN := release-1
+
+release: $(BUILD)/$(LAST)/$(TOP).def $(BUILD)/$(LAST)/$(TOP).gds
+	rm -f $(HANDOFF)/MANIFEST
+	$(MAKE) handoff HANDOFF_RUN=$(RELEASE_RUN)
+	status=0; \
+	$(MAKE) own-checks > $(BUILD)/own-checks.log 2>&1 & checks=$$!; \
+	$(SIGNOFF) $(CONFIG) -j $(SIGNOFF_JOBS) --release || status=1; \
 	wait $$checks || status=1; \
 	tail -n 1 $(BUILD)/own-checks.log; \
 	$(MAKE) worst-paths || status=1; \

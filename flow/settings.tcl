@@ -112,10 +112,8 @@ set gds_allow_empty {fake(ram|regfile)_.*}
 # ECO
 # A hold margin just under zero keeps the repair from padding ends that already meet hold.
 set eco_hold_margin -0.1
-# In the test rounds, ends under this hold slack at the fast corner get a buffer of their own,
-# unless their functional setup slack is under the guard. The flow's extraction read a capture
-# hold path 1.4 ps better than the sign-off's did. A hold margin of 3 ps for the whole repair
-# instead added 3,800 cells and cost 79 ps of functional setup.
-set eco_test_hold_margin 2.0
+# An end that meets hold but is short of its hold margin keeps that short margin where its
+# functional setup slack is under this guard, so that no buffer takes delay it cannot spare
+# (flow/eco.tcl).
 set eco_setup_guard 30.0
 set eco_hold_buffer BUFx2_ASAP7_75t_L
