@@ -464,12 +464,12 @@ check-clocks-bad:
 # The hand-off set: views against each other and against the final layout, manifest, scan chain
 # description against the netlist, timing reports, power and the shift simulation
 check-views: $(BUILD)/handoff/MANIFEST $(BUILD)/$(LAST)/$(TOP).def
-	python3 scripts/check_views.py $(BUILD)/handoff --handoff --def $(BUILD)/$(LAST)/$(TOP).def
+	python3 scripts/check_views.py $(BUILD)/handoff --handoff --run $(HANDOFF_RUN) --def $(BUILD)/$(LAST)/$(TOP).def
 
 # The same check on a copy whose FF Liberty is the SS one, whose LEF misnames rec_ready, whose
 # chain description has lost chain 5's tenth flop, which lacks the capture hold report at FF and
-# holds a file that the manifest does not list. It must fail on exactly those, and on the sizes
-# and hashes of the changed files.
+# holds a file that the manifest does not list, asking for another run than the manifest names.
+# It must fail on exactly those, and on the sizes and hashes of the changed files.
 VIEWS_BAD := $(BUILD)/views_bad
 
 check-views-bad: $(BUILD)/handoff/MANIFEST $(BUILD)/$(LAST)/$(TOP).def
@@ -479,8 +479,10 @@ check-views-bad: $(BUILD)/handoff/MANIFEST $(BUILD)/$(LAST)/$(TOP).def
 	sed -i '/^flop 5 10 /d' $(VIEWS_BAD)/$(TOP)_scan_chains.txt
 	rm $(VIEWS_BAD)/timing/capture/FF/hold.rpt
 	echo stray > $(VIEWS_BAD)/notes.txt
-	if python3 scripts/check_views.py $(VIEWS_BAD) --handoff --def $(BUILD)/$(LAST)/$(TOP).def > $(BUILD)/views_bad.log; then exit 1; fi
-	test $$(grep -c '^FAIL' $(BUILD)/views_bad.log) -eq 7
+	if python3 scripts/check_views.py $(VIEWS_BAD) --handoff --run $(HANDOFF_RUN)-other --def $(BUILD)/$(LAST)/$(TOP).def \
+	  > $(BUILD)/views_bad.log; then exit 1; fi
+	test $$(grep -c '^FAIL' $(BUILD)/views_bad.log) -eq 8
+	grep -q '^FAIL: the manifest names run $(HANDOFF_RUN)-other (it names $(HANDOFF_RUN))' $(BUILD)/views_bad.log
 	grep -q "^FAIL: LEF pins equal the netlist's .* (missing \['rec_ready'\]" $(BUILD)/views_bad.log
 	grep -q '^FAIL: each corner has its own delays' $(BUILD)/views_bad.log
 	grep -q "^FAIL: the manifest lists every file .* (unlisted \['notes.txt'\])" $(BUILD)/views_bad.log
@@ -535,13 +537,13 @@ signoff: $(BUILD)/$(LAST)/$(TOP).def $(BUILD)/$(LAST)/$(TOP).gds
 # Release: from a clean checkout, the layout and the hand-off set first (its manifest named after
 # the release run), then the sign-off command with its release bars (every check, nothing open)
 # beside every own check, and the run's worst paths. All run even if one fails.
-RELEASE_RUN := release-1
+RELEASE_RUN := release-2
 
 release: $(BUILD)/$(LAST)/$(TOP).def $(BUILD)/$(LAST)/$(TOP).gds
 	rm -f $(HANDOFF)/MANIFEST
 	$(MAKE) handoff HANDOFF_RUN=$(RELEASE_RUN)
 	status=0; \
-	$(MAKE) own-checks > $(BUILD)/own-checks.log 2>&1 & checks=$$!; \
+	$(MAKE) own-checks HANDOFF_RUN=$(RELEASE_RUN) > $(BUILD)/own-checks.log 2>&1 & checks=$$!; \
 	$(SIGNOFF) $(CONFIG) -j $(SIGNOFF_JOBS) --release || status=1; \
 	wait $$checks || status=1; \
 	tail -n 1 $(BUILD)/own-checks.log; \

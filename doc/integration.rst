@@ -602,12 +602,12 @@ through the test mode gate, the buffers and inverters back to its
 ``make check-views`` checks the set: every view present, the LEF macro of
 the die's size with the netlist's pins, one cell per Liberty corner with an
 arc to every switching output and delays falling from SS to TT to FF, each
-mode's clocks and port delays, a manifest that lists every file with its
-size and hash and covers every item, the chain description against the
+mode's clocks and port delays, a manifest that names the run given as
+``HANDOFF_RUN``, lists every file with its size and hash and covers every item, the chain description against the
 chains traced on the netlist, a summary, paths and insertion delays for
 every mode and corner, the passing shift simulation and both power totals.
-``make check-views-bad`` runs it on a copy with six faults, which must fail
-on exactly those.
+``make check-views-bad`` runs it on a copy with six faults, asking for
+another run than the manifest names, and it must fail on exactly those.
 
 Known weaknesses and open items
 -------------------------------
@@ -641,7 +641,7 @@ Known weaknesses and open items
      - SS, TT and FF share one SPEF, since the kit has one rule set
      - handoff-1
    * - Equivalence
-     - proved in settled mode with free registers, not register by register (Verification, "Equivalence"); a fault that reaches the state through an output gave no answer in 14 minutes
+     - proved register by register against a reference that synthesis writes in the same run as the netlist, and in settled mode from the RTL read apart from synthesis, which can't pair registers by name (Verification, "Equivalence"); neither proof covers scan mode or glitches on clocks and resets
      - own checks on the layout of closure-d
    * - Mutants
      - two mutants of the RTL survive the sign-off's draw, which no input sequence reaches (Verification, "Coverage and mutants")

@@ -11,8 +11,8 @@
   corner the slow delays);
 - each mode's SDC creates the clocks of that mode and sets a delay on every port but its clocks.
 With --handoff the folder is the whole hand-off set, and further:
-- the manifest names the run, the commit, the tree's state and the layout, lists every file of the
-  folder with a generator in the checkout, and each listed file exists, is not empty and has the
+- the manifest names the run (the one given with --run, if any), the commit, the tree's state and
+  the layout, lists every file of the folder with a generator in the checkout, and each listed file exists, is not empty and has the
   recorded size and hash;
 - the manifest covers every item: views, SPEF for each corner, chain description, timing reports
   for each mode and corner, power, the shift simulation's log and at least one IR drop file;
@@ -143,6 +143,7 @@ def main():
     parser.add_argument("views", type=Path)
     parser.add_argument("--def", dest="layout", type=Path, required=True, help="the final layout's DEF, for the die")
     parser.add_argument("--handoff", action="store_true", help="the folder is the whole hand-off set")
+    parser.add_argument("--run", help="the run that the manifest must name")
     args = parser.parse_args()
     views = args.views
 
@@ -252,7 +253,7 @@ def main():
               + (f" ({len(bare)} without: {bare[:5]})" if bare else ""))
 
     if args.handoff:
-        check_manifest(views)
+        check_manifest(views, args.run)
         check_chains(views, netlist)
         for mode in MODES:
             for corner in CORNERS:
@@ -281,7 +282,7 @@ REQUIRED = [
      for name in ("summary.txt", "setup.rpt", "hold.rpt", "clocks.txt")]
 
 
-def check_manifest(folder):
+def check_manifest(folder, run):
     path = folder / "MANIFEST"
     text = read(path)
     if text is None:
@@ -311,6 +312,9 @@ def check_manifest(folder):
     missing = [key for key in ("run", "commit", "describe", "tree", "layout", "parasitics") if not header.get(key)]
     check(not missing, "the manifest names the run, commit, tree state, layout and parasitics"
           + (f" (missing {missing})" if missing else ""))
+    if run:
+        check(header.get("run") == run, f"the manifest names run {run}"
+              + ("" if header.get("run") == run else f" (it names {header.get('run')})"))
     print(f"read: manifest of run {header.get('run')}, commit {header.get('commit', '')[:12]}, "
           f"tree {header.get('tree', '').split(',')[0]}, {len(rows)} files")
 
