@@ -530,7 +530,7 @@ signoff: $(BUILD)/$(LAST)/$(TOP).def $(BUILD)/$(LAST)/$(TOP).gds
 	$(MAKE) own-checks > $(BUILD)/own-checks.log 2>&1 & checks=$$!; \
 	$(SIGNOFF) $(CONFIG) -j $(SIGNOFF_JOBS) $(if $(RECORD),--record) || status=1; \
 	wait $$checks || status=1; \
-	tail -n 1 $(BUILD)/own-checks.log; \
+	grep '^own-checks:' $(BUILD)/own-checks.log || status=1; \
 	$(MAKE) worst-paths || status=1; \
 	test $$status -eq 0
 
@@ -546,7 +546,7 @@ release: $(BUILD)/$(LAST)/$(TOP).def $(BUILD)/$(LAST)/$(TOP).gds
 	$(MAKE) own-checks HANDOFF_RUN=$(RELEASE_RUN) > $(BUILD)/own-checks.log 2>&1 & checks=$$!; \
 	$(SIGNOFF) $(CONFIG) -j $(SIGNOFF_JOBS) --release || status=1; \
 	wait $$checks || status=1; \
-	tail -n 1 $(BUILD)/own-checks.log; \
+	grep '^own-checks:' $(BUILD)/own-checks.log || status=1; \
 	$(MAKE) worst-paths || status=1; \
 	test $$status -eq 0
 
