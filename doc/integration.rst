@@ -12,7 +12,8 @@ The outline and pin positions given here are planning figures, and the LEF
 view is the reference.
 
 Figures from the layout name their run (runs/). The layout is the final one,
-run closure-d. The timing figures of this page come from its hand-off
+which run closure-d made first and the release run release-1 built again
+from a clean checkout, to the same netlist and figures. The timing figures of this page come from its hand-off
 reports, which read the sign-off's extraction in the router's timer and so
 can differ from the sign-off's by a few ps, most on paths from and to ports
 (runs/2026-12-21-flow-correlation.rst).
@@ -621,10 +622,13 @@ Known weaknesses and open items
      - Run
    * - Thin timing margins
      - functional setup +9.4 ps at SS, on the record memories' enables from ``rec_ready``, and hold +2.3 ps at least (capture, FF), at the sign-off's slack check
-     - closure-d
+     - release-1
+   * - Capture clock balance
+     - in capture the four groups' clocks from ``scan_clk0`` reach their registers with group means 35.5 ps apart at SS and 17.9 ps at FF, so capture hold between groups leans on hold buffers
+     - release-1 (own clock check)
    * - Hold inside the block at the chip level
      - not yet timed flat with the chip; the block's smallest hold margin is +2.3 ps (capture, FF)
-     - closure-d
+     - release-1
    * - Memory timing
      - the memories have typical views only, so every path through them carries a 10% derate and the Liberty arcs through them are estimates
      - signoff-2
@@ -648,4 +652,4 @@ Known weaknesses and open items
      - signoff-2
    * - Turnaround
      - the whole sign-off takes about two and a half hours on six cores, and a change to any flow setting reruns the flow from synthesis (about ten minutes)
-     - signoff-2, signoff-3
+     - signoff-3, release-1

@@ -415,6 +415,16 @@ Records of the deciding runs are beside this file.
      - 0
      - 14,602
      - sign-off
+   * - release-1
+     - 5
+     - ``make release`` from a clean checkout of 67a1d57, layout of closure-d
+     - +9.4 (sign-off)
+     - 0
+     - +2.3 (capture, FF)
+     -
+     - 0
+     - 14,602
+     - release-1
 
 From signoff-1 on, slack is the sign-off's (its own extraction) where the
 column says so, and the layout has the frozen outline.
