@@ -425,6 +425,26 @@ Records of the deciding runs are beside this file.
      - 0
      - 14,602
      - release-1
+   * - balance-routed-2
+     - 5
+     - capture clock balanced after routing (two passes), not taken
+     - +9.4 (sign-off timer)
+     -
+     - -7.7 (capture, FF)
+     -
+     - 0
+     -
+     - capture balance routed
+   * - balance-routed-hold
+     - 5
+     - the same, then the capture hold round, not taken
+     - -14.3 (sign-off timer)
+     -
+     - +2.7 (capture, FF)
+     -
+     - 0
+     -
+     - capture balance routed
 
 From signoff-1 on, slack is the sign-off's (its own extraction) where the
 column says so, and the layout has the frozen outline.
