@@ -12,7 +12,7 @@ The outline and pin positions given here are planning figures, and the LEF
 view is the reference.
 
 Figures from the layout name their run (runs/). The layout is the final one,
-which run closure-d made first and the release run release-1 built again
+which run closure-d made first and the release run release-2 built again
 from a clean checkout, to the same netlist and figures. The timing figures of this page come from its hand-off
 reports, which read the sign-off's extraction in the router's timer and so
 can differ from the sign-off's by a few ps, most on paths from and to ports
@@ -622,13 +622,13 @@ Known weaknesses and open items
      - Run
    * - Thin timing margins
      - functional setup +9.4 ps at SS, on the record memories' enables from ``rec_ready``, and hold +2.3 ps at least (capture, FF), at the sign-off's slack check
-     - release-1
+     - release-2
    * - Capture clock balance
      - in capture the four groups' clocks from ``scan_clk0`` reach their registers with group means 35.5 ps apart at SS and 17.9 ps at FF, so capture hold between groups leans on hold buffers
-     - release-1 (own clock check)
+     - release-2 (own clock check)
    * - Hold inside the block at the chip level
      - not yet timed flat with the chip; the block's smallest hold margin is +2.3 ps (capture, FF)
-     - release-1
+     - release-2
    * - Memory timing
      - the memories have typical views only, so every path through them carries a 10% derate and the Liberty arcs through them are estimates
      - signoff-2
@@ -652,4 +652,4 @@ Known weaknesses and open items
      - signoff-2
    * - Turnaround
      - the whole sign-off takes about two and a half hours on six cores, and a change to any flow setting reruns the flow from synthesis (about ten minutes)
-     - signoff-3, release-1
+     - signoff-3, release-2

@@ -425,6 +425,16 @@ Records of the deciding runs are beside this file.
      - 0
      - 14,602
      - release-1
+   * - release-2
+     - 5
+     - ``make release`` from a clean checkout of 7270560, layout of closure-d
+     - +9.4 (sign-off)
+     - 0
+     - +2.3 (capture, FF)
+     -
+     - 0
+     - 14,602
+     - release-2
    * - balance-routed-2
      - 5
      - capture clock balanced after routing (two passes), not taken
