@@ -24,8 +24,7 @@ CONSTRAINTS := constraints/func.sdc constraints/common.tcl
 SETTINGS := flow/settings.tcl
 
 .PHONY: all synth floorplan place picture check-floorplan early ci scan-sim scan-sim-swapped signoff-function \
-  cts route final gds eco views check-route equiv equiv-bad signoff release worst-paths cell-breakdown own-checks doc-images \
-  balance-trial
+  cts route final gds eco views check-route equiv equiv-bad signoff release worst-paths cell-breakdown own-checks doc-images
 
 all: place
 
@@ -498,13 +497,6 @@ worst-paths:
 	mkdir -p $(CHECKS)
 	python3 scripts/worst_paths.py $(SIGNOFF_OUT) --name "the sign-off run in $(SIGNOFF_OUT)" > $(CHECKS)/worst_paths.rst
 	echo "worst paths: $(CHECKS)/worst_paths.rst"
-
-# Capture clock balance on the routed layout, a trial outside the flow: one pass from the ECO's
-# layout into build/balance (routed, not finished; runs/2026-12-21-capture-balance-routed.rst)
-balance-trial: $(BUILD)/eco/$(TOP).odb $(BUILD)/eco/$(TOP).spef
-	mkdir -p $(BUILD)/balance
-	IN=$(BUILD)/eco/$(TOP).odb SPEF=$(BUILD)/eco/$(TOP).spef OUT=$(BUILD)/balance \
-	  $(LAYOUT) flow/test_clock_balance.tcl 2>&1 | tee $(BUILD)/balance/balance.log
 
 # Cells that the layout adds to the synthesized netlist, and where the hold buffers sit
 cell-breakdown: $(NETLIST_synth) $(NETLIST_final) $(BUILD)/$(LAST)/$(TOP).def

@@ -400,101 +400,220 @@ if {[llength $macro_gates]} {
 estimate_parasitics -placement
 
 # Test clock balance
-# In capture one clock reaches every group and the register port, and the paths between them
-# are timed for hold. Group 0 takes the test clock straight into its root mux, where the other
-# groups pass a test mux first, the groups' trees below their muxes differ by up to 20 ps, and
-# the register port's tree is far shorter than the core's. Each group gets buffers in front of
-# its test clock input until its registers meet the latest group's mean arrival from the capture
-# clock's pin, and the register port until it meets the core's mean. The functional clock does
-# not pass these buffers.
-create_clock -name capture_probe -period 10000 [get_ports scan_clk0]
-set_propagated_clock [get_clocks capture_probe]
-set_case_analysis 1 [get_ports test_mode]
+# In capture one clock, from scan_clk0, reaches every group and the register port, and their
+# registers exchange data as they do in functional mode. So the capture clock is made to reach
+# each of them as the functional clocks do, later by one offset common to all: every capture path
+# between groups then sees the clock skew of its functional twin, whose hold the repair below
+# meets. Capture means made equal instead leave the paths from group 2 into group 1, whose
+# functional clocks are 13 ps apart at FF, short of hold. The register port's registers first
+# take stages below their root mux, on reg_clk and the capture clock alike, until reg_clk meets
+# core_clk's mean. Then each branch takes delay stages in front of its test clock input, where
+# the functional clocks don't pass, each stage chosen among a few buffers for the least error at
+# the worse corner.
+set_propagated_clock [get_clocks {core_clk reg_clk}]
 estimate_parasitics -placement
 
-proc test_clock_arrival {registers} {
-  mean [lmap pin $registers {clock_arrival $pin slow}]
-}
-
-# A stage that leaves the registers further from the target than before goes again.
-proc balance {label registers target loads} {
-  set stages 0
-  set gap [expr {$target - [test_clock_arrival $registers]}]
-  while {$gap > $::test_clock_tolerance} {
-    if {[incr stages] > $::test_clock_stages_max} {
-      error "$label still [format %.1f $gap] ps ahead after $::test_clock_stages_max stages"
-    }
-    set box [[[lindex [uplevel #0 $loads] 0] getInst] getBBox]
-    set pins {}
-    set kept {}
-    foreach iterm [uplevel #0 $loads] {
-      set name [[$iterm getInst] getName]
-      lappend pins [get_pins $name/[[$iterm getMTerm] getName]]
-      if {[[$iterm getInst] isDoNotTouch]} {
-        lappend kept [get_cells $name]
-      }
-    }
-    if {[llength $kept]} {
-      unset_dont_touch $kept
-    }
-    set stage [insert_buffer -buffer_cell $::test_clock_delay_cell -load_pins $pins \
-      -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] -buffer_name test_clock_delay -net_name test_clock_delay]
-    detailed_placement
-    estimate_parasitics -placement
-    set after [expr {$target - [test_clock_arrival $registers]}]
-    set worse [expr {abs($after) > abs($gap)}]
-    if {$worse} {
-      set stage [[ord::get_db_block] findInst [get_full_name $stage]]
-      set input [[$stage findITerm A] getNet]
-      set output [[$stage findITerm Y] getNet]
-      foreach iterm [$output getITerms] {
-        if {![$iterm isOutputSignal]} {
-          $iterm disconnect
-          $iterm connect $input
-        }
-      }
-      odb::dbInst_destroy $stage
-      odb::dbNet_destroy $output
-      incr stages -1
-      estimate_parasitics -placement
-    } else {
-      set gap $after
-    }
-    if {[llength $kept]} {
-      set_dont_touch $kept
-    }
-    if {$worse} break
-  }
-  puts [format "clock tree: %s delayed by %d stages, %+.1f ps from the mean in capture" $label $stages [expr {-$gap}]]
+proc branch_mean {registers corner} {
+  mean [lmap pin $registers {clock_arrival $pin $corner}]
 }
 
 proc loads_of {net} {
   lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}
 }
 
-set latest 0.0
-for {set group 0} {$group < 4} {incr group} {
-  set group_registers($group) [registers_below $group_root($group)]
-  set latest [expr {max($latest, [test_clock_arrival $group_registers($group)])}]
+proc odb_pin {iterm} {
+  get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
 }
 
-# Group 0's test clock enters its root mux at A1; the others' enter their test mux at B1.
-set test_clock_input(0) [[[$group_root(0) getFirstOutput] getInst] findITerm A1]
-for {set group 1} {$group < 4} {incr group} {
-  set root_mux [[$group_root($group) getFirstOutput] getInst]
-  set test_mux [[[[$root_mux findITerm A1] getNet] getFirstOutput] getInst]
-  if {![string match AO22* [[$test_mux getMaster] getName]]} {
-    error "clock tree: group $group's root mux is fed by [$test_mux getName], not a test clock mux"
+# A buffer in front of the given loads, with any of them that is kept from the repair released
+# for the insertion
+proc insert_stage {loads cell name} {
+  set box [[[lindex $loads 0] getInst] getBBox]
+  set kept {}
+  foreach iterm $loads {
+    if {[[$iterm getInst] isDoNotTouch]} {
+      lappend kept [$iterm getInst]
+      [$iterm getInst] setDoNotTouch 0
+    }
   }
-  set test_clock_input($group) [$test_mux findITerm B1]
-}
-for {set group 0} {$group < 4} {incr group} {
-  balance "group $group" $group_registers($group) $latest [list list $test_clock_input($group)]
+  set stage [insert_buffer -buffer_cell $cell -load_pins [lmap iterm $loads {odb_pin $iterm}] \
+    -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
+    -buffer_name $name -net_name $name]
+  foreach inst $kept {
+    $inst setDoNotTouch 1
+  }
+  [ord::get_db_block] findInst [get_full_name $stage]
 }
 
-set core_registers [concat $group_registers(0) $group_registers(1) $group_registers(2) $group_registers(3)]
-balance "register port" [registers_below $register_port_root] [test_clock_arrival $core_registers] \
-  [list loads_of $register_port_root]
+proc take_back {stage} {
+  set input [[$stage findITerm A] getNet]
+  set output [[$stage findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {![$iterm isOutputSignal]} {
+      set load [$iterm getInst]
+      set kept [$load isDoNotTouch]
+      $load setDoNotTouch 0
+      $iterm disconnect
+      $iterm connect $input
+      $load setDoNotTouch $kept
+    }
+  }
+  odb::dbInst_destroy $stage
+  odb::dbNet_destroy $output
+}
+
+set branches {group0 group1 group2 group3 register_port}
+for {set group 0} {$group < 4} {incr group} {
+  set branch_root(group$group) $group_root($group)
+}
+set branch_root(register_port) $register_port_root
+foreach branch $branches {
+  set branch_registers($branch) [registers_below $branch_root($branch)]
+}
+set core_registers [concat $branch_registers(group0) $branch_registers(group1) $branch_registers(group2) \
+  $branch_registers(group3)]
+
+# Register port against the core, in functional mode at the slow corner
+set target [branch_mean $core_registers slow]
+set gap [expr {$target - [branch_mean $branch_registers(register_port) slow]}]
+set stages 0
+while {$gap > $test_clock_tolerance} {
+  if {[incr stages] > $test_clock_stages_max} {
+    error "clock tree: the register port still [format %.1f $gap] ps ahead of the core after $test_clock_stages_max stages"
+  }
+  set stage [insert_stage [loads_of $register_port_root] $register_port_delay_cell register_port_delay]
+  estimate_parasitics -placement
+  set after [expr {$target - [branch_mean $branch_registers(register_port) slow]}]
+  if {abs($after) > abs($gap)} {
+    take_back $stage
+    estimate_parasitics -placement
+    incr stages -1
+    break
+  }
+  set gap $after
+}
+detailed_placement
+estimate_parasitics -placement
+puts [format "clock tree: register port delayed by %d stages, reg_clk %+.1f ps from core_clk's mean" $stages [expr {-$gap}]]
+
+# Functional arrivals, the shape that the capture clock follows
+foreach corner {slow fast} {
+  foreach branch $branches {
+    dict set functional $branch $corner [branch_mean $branch_registers($branch) $corner]
+  }
+}
+
+create_clock -name capture_probe -period 10000 [get_ports scan_clk0]
+set_propagated_clock [get_clocks capture_probe]
+set_case_analysis 1 [get_ports test_mode]
+estimate_parasitics -placement
+
+# Test clock inputs: group 0's root mux at A1, the test muxes of the others at B1
+foreach branch $branches {
+  set root_mux [[$branch_root($branch) getFirstOutput] getInst]
+  set root_pin($branch) [odb_pin [$root_mux findITerm Y]]
+  if {$branch eq "group0"} {
+    set test_input($branch) [$root_mux findITerm A1]
+    continue
+  }
+  set test_mux [[[$root_mux findITerm A1] getNet] getFirstOutput]
+  if {$test_mux eq "NULL" || ![string match AO22* [[[$test_mux getInst] getMaster] getName]]} {
+    error "clock tree: the root mux of $branch is not fed by a test clock mux"
+  }
+  set test_input($branch) [[$test_mux getInst] findITerm B1]
+}
+
+# Each branch's registers lie a fixed tree delay below its root mux, so the stages are judged at
+# the root mux output against the arrival that puts the registers on target.
+proc capture_means {} {
+  set means {}
+  foreach branch $::branches {
+    foreach corner {slow fast} {
+      dict set means $branch $corner [branch_mean $::branch_registers($branch) $corner]
+    }
+  }
+  return $means
+}
+
+proc report_capture {label means} {
+  foreach corner {slow fast} {
+    set offsets [lmap branch $::branches {expr {[dict get $means $branch $corner] - [dict get $::functional $branch $corner]}}]
+    set group_means [lmap branch [lrange $::branches 0 3] {dict get $means $branch $corner}]
+    puts [format "clock tree: capture %-6s %-4s minus functional: %s  spread %.1f; group means %.1f apart" $label $corner \
+      [join [lmap branch $::branches offset $offsets {format "%s %+.1f" $branch $offset}] "  "] \
+      [expr {[tcl::mathfunc::max {*}$offsets] - [tcl::mathfunc::min {*}$offsets]}] \
+      [expr {[tcl::mathfunc::max {*}$group_means] - [tcl::mathfunc::min {*}$group_means]}]]
+  }
+}
+
+set capture_before [capture_means]
+report_capture before $capture_before
+foreach corner {slow fast} {
+  set offset($corner) [tcl::mathfunc::max {*}[lmap branch $branches {
+    expr {[dict get $capture_before $branch $corner] - [dict get $functional $branch $corner]}
+  }]]
+  foreach branch $branches {
+    set tree [expr {[dict get $capture_before $branch $corner] - [clock_arrival $root_pin($branch) $corner]}]
+    set root_target($branch,$corner) [expr {[dict get $functional $branch $corner] + $offset($corner) - $tree}]
+  }
+}
+
+proc root_miss {branch} {
+  expr {max(abs($::root_target($branch,slow) - [clock_arrival $::root_pin($branch) slow]),
+            abs($::root_target($branch,fast) - [clock_arrival $::root_pin($branch) fast]))}
+}
+
+foreach branch $branches {
+  set miss [root_miss $branch]
+  set stages {}
+  while {[llength $stages] < $test_clock_stages_max} {
+    set best ""
+    foreach cell $test_clock_delay_cells {
+      set stage [insert_stage [list $test_input($branch)] $cell test_clock_delay]
+      estimate_parasitics -placement
+      set trial [root_miss $branch]
+      take_back $stage
+      if {$best eq "" || $trial < $best_miss} {
+        set best $cell
+        set best_miss $trial
+      }
+    }
+    estimate_parasitics -placement
+    if {$best_miss > $miss - $test_clock_gain} break
+    insert_stage [list $test_input($branch)] $best test_clock_delay
+    estimate_parasitics -placement
+    set miss [root_miss $branch]
+    lappend stages $best
+  }
+  puts [format "clock tree: %s's test clock delayed by %d stages (%s), %.1f ps from its target at the worse corner" \
+    $branch [llength $stages] [join $stages " "] $miss]
+}
+detailed_placement
+estimate_parasitics -placement
+report_capture after [capture_means]
+
+# The stages and every buffer and net from the scan_clk0 pin to the test clock inputs are kept
+# from the repair.
+set kept_cells {}
+set kept_nets {}
+set frontier [list [[$block findBTerm scan_clk0] getNet]]
+while {[llength $frontier]} {
+  set next {}
+  foreach net $frontier {
+    lappend kept_nets [get_nets [$net getName]]
+    foreach iterm [loads_of $net] {
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        lappend kept_cells [get_cells [$inst getName]]
+        lappend next [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  set frontier $next
+}
+set_dont_touch $kept_cells
+set_dont_touch $kept_nets
+puts "clock tree: [llength $kept_cells] buffers and [llength $kept_nets] nets of the capture clock kept from the repair"
 delete_clock [get_clocks capture_probe]
 set_case_analysis 0 [get_ports test_mode]
 

@@ -96,9 +96,15 @@ set macro_tap_passes 6
 set macro_gates_at_taps {fakeram_256x128}
 
 # Test clock balance
-set test_clock_delay_cell BUFx4_ASAP7_75t_L
+# The register port's stages below its root mux, against the core's mean
+set register_port_delay_cell BUFx4_ASAP7_75t_L
 set test_clock_tolerance 6.0
 set test_clock_stages_max 16
+# Stages in front of the test clock inputs, in steps of a few ps at either corner; a stage goes in
+# only where it brings its branch this much nearer to the target.
+set test_clock_delay_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+  BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
+set test_clock_gain 1.0
 
 # Global and detailed routing
 # The kit's own flow takes a quarter of every layer's tracks off for global routing.

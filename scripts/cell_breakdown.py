@@ -13,7 +13,7 @@ CATEGORIES = (
     ("hold buffers (ECO, test modes)", r"^eco_test_hold"),
     ("hold buffers (ECO, single ends)", r"^eco_hold"),
     ("clock tree buffers", r"^clkbuf_"),
-    ("clock tree delay stages", r"^(register_tree_delay|test_clock_delay|macro_clock)"),
+    ("clock tree delay stages", r"^(register_tree_delay|register_port_delay|test_clock_delay|macro_clock)"),
     ("timing repair buffers", r"^(rebuffer|split|wire)\d+$"),
     ("slew and capacitance repair", r"^load_slew\d+$"),
     ("port buffers", r"^(port_buffer|input|output)\d+$"),
