@@ -436,12 +436,14 @@ check-ir-bad: $(IR_SAIF_func)
 
 # Utilization, insertion delay and skew per clock and scan group, at both corners
 # Every mode at both corners; the placed stage has only the functional tree to judge.
+# CLOCK_CORNERS may add typical, for the integration notes' insertion delays.
 CLOCK_MODES := $(if $(filter final,$(CLOCK_STAGE)),func shift capture,func)
+CLOCK_CORNERS := slow fast
 
 check-clocks:
 	mkdir -p $(CHECKS)/clocks
 	for mode in $(CLOCK_MODES); do \
-	  for corner in slow fast; do \
+	  for corner in $(CLOCK_CORNERS); do \
 	    DB=$(DATABASE_$(CLOCK_STAGE)) SPEF=$(SPEF_$(CLOCK_STAGE)) STAGE=$(CLOCK_STAGE) CORNER=$$corner MODE=$$mode \
 	      $(LAYOUT) scripts/check_clocks.tcl 2>&1 | tee $(CHECKS)/clocks/$(CLOCK_STAGE)_$${mode}_$$corner.log; \
 	  done; \

@@ -1,6 +1,6 @@
 # Utilization, clock insertion delay and skew of a database with its clock tree, per clock and
 # per scan group
-# Reads DB, CORNER (slow or fast), STAGE and MODE (func, shift or capture; func if unset) from the
+# Reads DB, CORNER (slow, typical or fast), STAGE and MODE (func, shift or capture; func if unset) from the
 # environment, and SPEF where the database has extracted parasitics
 
 source flow/settings.tcl
@@ -18,6 +18,8 @@ set_thread_count 4
 
 if {$corner eq "slow"} {
   set files $liberty_files
+} elseif {$corner eq "typical"} {
+  set files [string map {_SS_ _TT_} $liberty_files]
 } elseif {$corner eq "fast"} {
   set files $fast_liberty_files
 } else {
