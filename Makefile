@@ -539,7 +539,7 @@ signoff: $(BUILD)/$(LAST)/$(TOP).def $(BUILD)/$(LAST)/$(TOP).gds
 # Release: from a clean checkout, the layout and the hand-off set first (its manifest named after
 # the release run), then the sign-off command with its release bars (every check, nothing open)
 # beside every own check, and the run's worst paths. All run even if one fails.
-RELEASE_RUN := release-2
+RELEASE_RUN := release-3
 
 release: $(BUILD)/$(LAST)/$(TOP).def $(BUILD)/$(LAST)/$(TOP).gds
 	rm -f $(HANDOFF)/MANIFEST

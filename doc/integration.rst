@@ -12,8 +12,9 @@ The outline and pin positions given here are planning figures, and the LEF
 view is the reference.
 
 Figures from the layout name their run (runs/). The layout is the final one,
-which run closure-d made first and the release run release-2 built again
-from a clean checkout, to the same netlist and figures. The timing figures of this page come from its hand-off
+which run signoff-4 built from a clean checkout of commit 37e4a41 and signed
+off. Release 1.0 (run release-2) has the layout from before the capture clock
+change, with the figures of its own record. The timing figures of this page come from its hand-off
 reports, which read the sign-off's extraction in the router's timer and so
 can differ from the sign-off's by a few ps, most on paths from and to ports
 (runs/2026-12-21-flow-correlation.rst).
@@ -325,7 +326,8 @@ derates. The chip's tree balances against the mean. Spread is the largest
 less the smallest insertion over all registers of the clock. The memories'
 clock pins are tapped ahead of the registers on purpose, by up to 60 ps at
 the bank SRAMs, and are left out. Each corner was timed in a session of its
-own (run closure-d).
+own (``make check-clocks CLOCK_CORNERS='slow typical fast'`` on the layout of
+run signoff-4).
 
 .. list-table:: Insertion delay at the registers, mean (spread), ps
    :header-rows: 1
@@ -340,51 +342,57 @@ own (run closure-d).
    * - func
      - ``core_clk``
      - 23,509
-     - 341.1 (47.3)
-     - 251.9 (37.5)
-     - 201.6 (34.3)
+     - 341.1 (44.8)
+     - 251.9 (36.0)
+     - 201.6 (33.7)
    * - func
      - ``reg_clk``
      - 77
-     - 374.7 (2.7)
-     - 279.4 (2.5)
-     - 223.4 (2.2)
+     - 352.1 (3.5)
+     - 263.1 (3.1)
+     - 210.9 (2.8)
    * - shift
      - ``shift_clk0``
      - 5,876
-     - 419.0 (23.4)
-     - 307.7 (21.1)
-     - 245.3 (19.9)
+     - 392.2 (21.7)
+     - 290.2 (20.3)
+     - 233.7 (19.3)
    * - shift
      - ``shift_clk1``
      - 5,888
-     - 399.6 (26.4)
-     - 291.6 (21.1)
-     - 231.4 (19.8)
+     - 393.4 (26.7)
+     - 287.7 (21.1)
+     - 228.5 (19.5)
    * - shift
      - ``shift_clk2``
      - 5,879
-     - 416.8 (28.1)
-     - 307.9 (22.6)
-     - 246.5 (20.8)
+     - 403.0 (26.0)
+     - 298.4 (20.8)
+     - 240.0 (19.9)
    * - shift
      - ``shift_clk3``
      - 5,943
-     - 378.2 (29.8)
-     - 276.9 (28.6)
-     - 220.7 (25.9)
+     - 376.8 (21.8)
+     - 275.9 (20.6)
+     - 220.1 (19.9)
    * - capture
      - ``capture_clk``
      - 23,586
-     - 413.1 (57.0)
-     - 303.3 (44.4)
-     - 241.5 (39.2)
+     - 396.7 (42.9)
+     - 292.7 (34.7)
+     - 235.1 (32.8)
 
 The test clocks pass the clock muxes, which the timer crosses on every input
 whatever the select. For the shift and capture rows the report cuts the
 muxes' unselected inputs, so that each register sees only the clock that its
 mux passes in that mode. The register counts include the eight flops of the
 reset, request and done synchronizers, which are in no chain.
+
+In capture ``scan_clk0`` reaches each scan group and the register port as
+the functional clocks do, later by one common offset: 54.7 to 57.2 ps at SS
+and 32.5 to 34.0 ps at FF for the four groups (49.6 and 33.7 ps for the
+register port), so every capture path between groups has the clock skew of
+its functional twin (runs/2026-12-21-capture-clock-shape.rst).
 
 Test
 ----
@@ -471,7 +479,7 @@ the complement of the bit shifted in at ``scan_in[c]`` exactly when chain
 ``c`` is odd in length, and the chain description gives each flop's
 inversion from ``scan_in`` and to ``scan_out``. The shift simulation of the
 final netlist passes through every chain with the functional inputs changing
-at random (scan-sim, on the layout of closure-d).
+at random (scan-sim, in the own checks of run signoff-4).
 
 Supplies and power
 ------------------
@@ -512,16 +520,16 @@ more than these estimates.
      - Run
    * - static drop at 1.25 times full load (135.2 mW), VDD and VSS
      - 2.13% and 2.20%, at the corner banks
-     - own checks on the layout of closure-d
+     - own checks in run signoff-4
    * - static drop at 1.25 times shift power (89.4 mW), VDD and VSS
      - 1.46% and 1.52%, at the corner banks
-     - own checks on the layout of closure-d
+     - own checks in run signoff-4
    * - static drop at 1.25 times capture power (142.0 mW, all four groups in one quarter period), VDD and VSS
-     - 2.27% and 2.29%, at the record memories
-     - own checks on the layout of closure-d
+     - 2.28% and 2.30%, at the record memories
+     - own checks in run signoff-4
    * - standard-cell power at full load and idle, TT
-     - 29.245 mW and 3.861 mW (13.20%, limit 15%)
-     - own checks on the layout of closure-d
+     - 29.257 mW and 3.880 mW (13.26%, limit 15%)
+     - own checks in run signoff-4
 
 Full load is the testbench's workload. Idle, with clocks running and no
 input, the standard cells draw at most 15% of their full-load power, which
@@ -621,14 +629,14 @@ Known weaknesses and open items
      - Figure
      - Run
    * - Thin timing margins
-     - functional setup +9.4 ps at SS, on the record memories' enables from ``rec_ready``, and hold +2.3 ps at least (capture, FF), at the sign-off's slack check
-     - release-2
-   * - Capture clock balance
-     - in capture the four groups' clocks from ``scan_clk0`` reach their registers with group means 35.5 ps apart at SS and 17.9 ps at FF, so capture hold between groups leans on hold buffers
-     - release-2 (own clock check)
+     - functional setup +11.1 ps at SS, on the record memories' write enables from ``rec_ready``, and hold +7.0 ps at least (FF, every mode), at the sign-off's slack check
+     - signoff-4
+   * - Capture clock
+     - the capture clock follows the functional clocks' shape, so the groups' capture means lie as far apart as their functional ones (18.2 ps at SS, 14.6 ps at FF); the register port's capture offset is 5 ps short of the groups' at SS
+     - signoff-4 (own clock check)
    * - Hold inside the block at the chip level
-     - not yet timed flat with the chip; the block's smallest hold margin is +2.3 ps (capture, FF)
-     - release-2
+     - not yet timed flat with the chip; the block's smallest hold margin is +7.0 ps (FF)
+     - signoff-4
    * - Memory timing
      - the memories have typical views only, so every path through them carries a 10% derate and the Liberty arcs through them are estimates
      - signoff-2
@@ -646,10 +654,10 @@ Known weaknesses and open items
      - handoff-1
    * - Equivalence
      - proved register by register against a reference that synthesis writes in the same run as the netlist, and in settled mode from the RTL read apart from synthesis, which can't pair registers by name (Verification, "Equivalence"); neither proof covers scan mode or glitches on clocks and resets
-     - own checks on the layout of closure-d
+     - own checks in run signoff-4
    * - Mutants
      - two mutants of the RTL survive the sign-off's draw, which no input sequence reaches (Verification, "Coverage and mutants")
      - signoff-2
    * - Turnaround
-     - the whole sign-off takes about two and a half hours on six cores, and a change to any flow setting reruns the flow from synthesis (about ten minutes)
-     - signoff-3, release-2
+     - the whole sign-off takes two to two and three quarter hours on six cores, and a change to any flow setting reruns the flow from synthesis (about ten minutes)
+     - signoff-3, release-2, signoff-4

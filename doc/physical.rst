@@ -360,10 +360,20 @@ bank SRAM, none for a register file). A bank SRAM's own clock gate sits on
 that tap, ahead of the feed buffer and the long wire up the macro's side, so
 the wire rests between accesses; the register files keep their gates at the
 macro, since their enables come from ``rec_ready`` with little slack. In
-capture ``scan_clk0`` reaches every group, group 0 straight into its root mux
-and the others through a test mux first, so each group's test clock input
-gets delay stages until its registers meet the latest group's mean arrival
-within 6 ps at placement. The functional clock does not pass these stages.
+capture ``scan_clk0`` reaches every group and the register port, group 0
+straight into its root mux and the others through a test mux first, and
+their registers exchange data over the paths of functional mode. So the
+capture clock is made to reach each of them as the functional clocks do,
+later by one offset common to all: the register port's stages below its
+root mux first set reg_clk's mean to core_clk's, then each branch's test
+clock input takes delay stages, chosen among six buffers for the least error
+at the worse corner, until its capture mean lies that offset after its
+functional mean at SS and FF. Every capture path between groups then has
+the clock skew of its functional twin, whose hold the tree stage's repair
+meets. The functional clocks do not pass these stages, and the stages and
+the capture clock's buffers and nets are kept from the repair. On the
+routed layout the capture-minus-functional offsets of the four groups lie
+within 2.5 ps at SS and 1.5 ps at FF (runs/2026-12-21-capture-clock-shape.rst).
 In shift the constraints cut the unselected ``scan_clk0`` input of the test
 muxes, whose AO22 arcs carry no select condition, so that each group is timed
 on its own scan clock alone. ``make check-clocks`` reports every mode: in

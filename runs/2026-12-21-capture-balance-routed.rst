@@ -131,6 +131,12 @@ either to leave group 1 about 10 ps early at FF, or to mend those ends off
 the ``rec_ready`` paths (for example on the record memories' clock side).
 Neither was tried.
 
+The step taken instead is in runs/2026-12-21-capture-clock-shape.rst: equal
+capture means were the wrong target, since the functional group means are
+apart as well, and the tree stage now shapes the capture clock like the
+functional clocks. The trial script and ``make balance-trial`` were removed
+with that change (commit 37e4a41); they stand in commit fb0ed42.
+
 Not run
 -------
 

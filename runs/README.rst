@@ -455,6 +455,26 @@ Records of the deciding runs are beside this file.
      - 0
      -
      - capture balance routed
+   * - capture-shape
+     - 5
+     - capture clock shaped like the functional clocks at the tree stage (commit 37e4a41), ``make eco``
+     - +11.1 (sign-off timer)
+     - 0
+     - +7.0 (FF, every mode, sign-off timer)
+     -
+     - 0
+     - 14,602
+     - capture clock shape
+   * - signoff-4
+     - 5
+     - whole sign-off from a clean checkout of 37e4a41, ``RECORD=1``, layout of capture-shape
+     - +11.1 (sign-off)
+     - 0
+     - +7.0 (FF, every mode)
+     -
+     - 0
+     - 14,602
+     - signoff-4
 
 From signoff-1 on, slack is the sign-off's (its own extraction) where the
 column says so, and the layout has the frozen outline.
