@@ -173,8 +173,10 @@ Over the whole layout the hold buffers went from 16,636 to 17,038
 them on scan links (SDFHx1/SI), and the ECO 94 fewer. The tree stage's
 repair times the functional clocks only, which this change does not move
 for the groups; the register port's earlier reg_clk and the placement's
-small moves change what it finds. Why the scan links took more was not
-traced.
+small moves change what it finds. Counted on the tree stage's own database
+(``scripts/hold_buffers.tcl``), that stage inserted 13,720 against 13,423:
+324 more on flops' D inputs and 17 more on scan links, so most of the scan
+links' increase came in the routing stage's repair. Why was not traced.
 
 Not run here
 ------------
