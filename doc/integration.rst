@@ -13,8 +13,10 @@ view is the reference.
 
 Figures from the layout name their run (runs/). The layout is the final one,
 which run signoff-4 built from a clean checkout of commit 37e4a41 and signed
-off. Release 1.0 (run release-2) has the layout from before the capture clock
-change, with the figures of its own record. The timing figures of this page come from its hand-off
+off, and which run release-3, release 1.1 (commit 7e44a13), built again from
+a clean checkout and signed off with the same figures. Release 1.0 (run
+release-2) has the layout from before the capture clock change, with the
+figures of its own record. The timing figures of this page come from its hand-off
 reports, which read the sign-off's extraction in the router's timer and so
 can differ from the sign-off's by a few ps, most on paths from and to ports
 (runs/2026-12-21-flow-correlation.rst).

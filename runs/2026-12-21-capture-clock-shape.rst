@@ -169,8 +169,9 @@ margin, the record memories' write enables from ``rec_ready`` (5.9 and
 capture end at +7.0 ps or more.
 
 Over the whole layout the hold buffers went from 16,636 to 17,038
-(``make cell-breakdown``): the tree stage's repair added 496 more, 369 of
-them on scan links (SDFHx1/SI), and the ECO 94 fewer. The tree stage's
+(``make cell-breakdown``): the tree and routing stages' repairs, whose
+buffers that count does not tell apart, added 496 more, 369 of them on scan
+links (SDFHx1/SI), and the ECO 94 fewer. The tree stage's
 repair times the functional clocks only, which this change does not move
 for the groups; the register port's earlier reg_clk and the placement's
 small moves change what it finds. Counted on the tree stage's own database

@@ -475,6 +475,16 @@ Records of the deciding runs are beside this file.
      - 0
      - 14,602
      - signoff-4
+   * - release-3
+     - 5
+     - ``make release`` from a clean checkout of 7e44a13, layout of capture-shape; release 1.1
+     - +11.1 (sign-off)
+     - 0
+     - +7.0 (FF, every mode)
+     -
+     - 0
+     - 14,602
+     - release-3
 
 From signoff-1 on, slack is the sign-off's (its own extraction) where the
 column says so, and the layout has the frozen outline.
