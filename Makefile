@@ -561,7 +561,7 @@ release: $(BUILD)/$(LAST)/$(TOP).def $(BUILD)/$(LAST)/$(TOP).gds
 # makes it (as the drop reports have below), and HANDOFF_IR_GENERATOR names the script
 # that writes them. They are copied below ir/ by their path under build/checks, less a leading
 # ir/, so that build/checks/ir/func/report.txt becomes ir/func/report.txt.
-.PHONY: handoff
+.PHONY: handoff timing-reports
 
 HANDOFF := $(BUILD)/handoff
 HANDOFF_RUN := unnamed
@@ -574,12 +574,15 @@ TIMING_REPORTS := $(BUILD)/timing
 TIMING_SUMMARIES := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(TIMING_REPORTS)/$(mode)/$(corner)/summary.txt))
 CHAIN_DESCRIPTION := $(BUILD)/chains/$(TOP)_scan_chains.txt
 
-# One session for each mode and corner
-$(TIMING_REPORTS)/%/summary.txt: $(BUILD)/$(LAST)/$(TOP).odb $(BUILD)/$(LAST)/$(TOP).spef flow/timing_reports.tcl \
+# One session for each mode and corner, in the routed-design check's timer on the DEF and the
+# extraction's SPEF, so that the reports read the sign-off's slack. make -j runs them side by side.
+$(TIMING_REPORTS)/%/summary.txt: $(BUILD)/$(LAST)/$(TOP).def $(BUILD)/$(LAST)/$(TOP).spef flow/timing_reports.tcl \
   $(CONSTRAINTS) constraints/shift.sdc constraints/capture.sdc $(SETTINGS)
 	mkdir -p $(@D)
-	IN=$(BUILD)/$(LAST)/$(TOP).odb SPEF=$(BUILD)/$(LAST)/$(TOP).spef MODE=$(firstword $(subst /, ,$*)) \
-	  CORNER=$(lastword $(subst /, ,$*)) OUT=$(@D) $(LAYOUT) flow/timing_reports.tcl 2>&1 | tee $(@D)/timing.log
+	DEF=$(BUILD)/$(LAST)/$(TOP).def SPEF=$(BUILD)/$(LAST)/$(TOP).spef MODE=$(firstword $(subst /, ,$*)) \
+	  CORNER=$(lastword $(subst /, ,$*)) OUT=$(@D) $(TIMING) flow/timing_reports.tcl 2>&1 | tee $(@D)/timing.log
+
+timing-reports: $(TIMING_SUMMARIES)
 
 $(CHAIN_DESCRIPTION): $(BUILD)/$(LAST)/$(TOP).v $(SCAN_CHAINS) scripts/scan_chains.py
 	python3 scripts/scan_chains.py --netlist $< --stitched $(SCAN_CHAINS) --out $@

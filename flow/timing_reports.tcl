@@ -1,13 +1,9 @@
-# Timing reports of tianguan_ccc in one mode at one corner, for the hand-off
-# Reads IN (final database), SPEF, MODE and CORNER (SS, TT or FF) from the environment and writes
-# summary.txt, setup.rpt, hold.rpt and clocks.txt to the folder OUT. One corner a session, since
-# with several loaded a clock's latency mixes them.
+# Hand-off timing reports of tianguan_ccc, one mode at one corner a session
 
 source flow/settings.tcl
 set out $::env(OUT)
 set mode $::env(MODE)
 set corner $::env(CORNER)
-set_thread_count 4
 file mkdir $out
 
 switch $corner {
@@ -19,11 +15,39 @@ switch $corner {
     exit 1
   }
 }
+
+# Clock gate arcs
+# The falling arc from CLK to GCLK of every ICG carries the condition (ENA) + (!ENA * SE). With SE
+# held at 1 (scan_en in shift) the timer then passes no clock edge through the gate, and every
+# gated register goes untimed. We read the sequential views from a copy without that condition,
+# so that those registers are timed as the sign-off times them.
+set condition {(timing_type : combinational_fall;\n)[ \t]*when : "\(ENA\) \+ \(!ENA \* SE\)";\n}
+file mkdir $out/liberty
 foreach file $libraries {
+  if {[string match *_SEQ_* [file tail $file]]} {
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    set gates [regsub -all $condition $text {\1} text]
+    if {$gates != 10} {
+      puts "timing reports: expected the condition on 10 clock gates in $file, found $gates"
+      exit 1
+    }
+    set file $out/liberty/[file tail $file]
+    set channel [open $file w]
+    puts -nonewline $channel $text
+    close $channel
+  }
   read_liberty $file
 }
-read_db $::env(IN)
+
+# Layout and parasitics
+foreach file $lef_files {
+  read_lef $file
+}
+read_def $::env(DEF)
 read_spef $::env(SPEF)
+
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]
@@ -35,25 +59,28 @@ set_disable_inferred_clock_gating [get_cells *clock_mux*]
 # Summary
 set summary [open $out/summary.txt w]
 puts $summary "tianguan_ccc, mode $mode, corner $corner, in ps"
-puts $summary "database $::env(IN)"
+puts $summary "layout $::env(DEF)"
 puts $summary "parasitics $::env(SPEF) (one extraction with the kit's single rule set, for every corner)"
 puts $summary "constraints constraints/$mode.sdc, clocks propagated\n"
 
+# Each search frees the paths of the one before, so the worst path is read before the failing
+# ends are searched.
 proc side_summary {side clock} {
   set selection [expr {$clock eq "" ? {} : [list -to [get_clocks $clock]]}]
-  set worst [find_timing_paths -path_delay $side -sort_by_slack {*}$selection]
-  if {![llength $worst]} {
+  set path [lindex [find_timing_paths -path_delay $side -sort_by_slack {*}$selection] 0]
+  if {$path eq ""} {
     return ""
   }
+  set worst [list [get_property $path slack] \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
   set failing [find_timing_paths -path_delay $side -group_path_count 1000000 -endpoint_path_count 1 \
     -slack_max 0 {*}$selection]
   set total 0.0
   foreach path $failing {
     set total [expr {$total + [get_property $path slack]}]
   }
-  set path [lindex $worst 0]
-  list [get_property $path slack] $total [llength $failing] \
-    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]
+  lassign $worst slack start end
+  list $slack $total [llength $failing] $start $end
 }
 
 set format "%-12s %-6s %9s %11s %8s  %s"
@@ -87,16 +114,20 @@ report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -sort_
 # are cut here, after the slack reports, so that every register sees only the clock that its
 # mux selects. In capture scan_en is held at 0 as well, as it is at the pulse, or its input delay
 # would reach the clock pins through the selects.
+# In shift the timer holds every memory clock gate's output at 0, because ce_in is 0 there and it
+# takes no account of the test enable, which passes the clock. scan_en is therefore set free for
+# this part, so that the memories keep their arrivals. The cut arcs leave the clocks as selected.
 set test_muxes [get_cells {g_group_clock[*].u_test_clock_mux.u_mux u_test_clock_mux_reg.u_mux}]
 if {$mode eq "shift"} {
   set_disable_timing -from B1 -to Y $test_muxes
+  unset_case_analysis [get_ports scan_en]
 } elseif {$mode eq "capture"} {
   set_case_analysis 0 [get_ports scan_en]
   set_disable_timing -from A1 -to Y $test_muxes
 }
 
 proc instance_of {pin} {
-  [ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]
+  sta::sta_to_db_inst [get_cells -of_objects $pin]
 }
 
 proc spread {values} {
