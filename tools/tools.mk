@@ -23,9 +23,9 @@ ACTIVITY = --activity $(1) --activity-scope $(2) --activity-from $(3)
 # DEF, since laypnr's own read this block's nets about 17% heavier
 EXTRACTION = openroad -exit -no_init -threads 4
 
-# Timing of the routed-design check: OpenROAD's timer, the one that the sign-off runs, on the DEF,
-# since laypnr's reads the AO22 clock muxes and some complex gates a few ps apart, which can move
-# the register that port budgets count from
+# Timing of the routed-design check and of the hand-off timing reports: OpenROAD's timer, the one
+# that the sign-off runs, on the DEF, since laypnr's reads the AO22 clock muxes and some complex
+# gates a few ps apart, which can move the register that port budgets count from
 TIMING = openroad -exit -no_init -threads 4
 
 # Pictures: laypnr draws none, so OpenROAD's viewer renders the DEF off screen
