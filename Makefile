@@ -537,12 +537,14 @@ signoff: $(BUILD)/$(LAST)/$(TOP).def $(BUILD)/$(LAST)/$(TOP).gds
 	test $$status -eq 0
 
 # Release: from a clean checkout, the layout and the hand-off set first (its manifest named after
-# the release run), then the sign-off command with its release bars (every check, nothing open)
-# beside every own check, and the run's worst paths. All run even if one fails.
+# the release run, its timing sessions side by side), then the sign-off command with its release
+# bars (every check, nothing open) beside every own check, the run's worst paths, and the hand-off
+# timing against the run's. All run even if one fails.
 RELEASE_RUN := release-3
 
 release: $(BUILD)/$(LAST)/$(TOP).def $(BUILD)/$(LAST)/$(TOP).gds
 	rm -f $(HANDOFF)/MANIFEST
+	$(MAKE) -j $(TIMING_JOBS) timing-reports
 	$(MAKE) handoff HANDOFF_RUN=$(RELEASE_RUN)
 	status=0; \
 	$(MAKE) own-checks HANDOFF_RUN=$(RELEASE_RUN) > $(BUILD)/own-checks.log 2>&1 & checks=$$!; \
@@ -550,6 +552,7 @@ release: $(BUILD)/$(LAST)/$(TOP).def $(BUILD)/$(LAST)/$(TOP).gds
 	wait $$checks || status=1; \
 	grep '^own-checks:' $(BUILD)/own-checks.log || status=1; \
 	$(MAKE) worst-paths || status=1; \
+	$(MAKE) compare-handoff-timing || status=1; \
 	test $$status -eq 0
 
 # Hand-off set
@@ -571,6 +574,7 @@ HANDOFF_IR = $(foreach mode,$(IR_MODES),$(addprefix $(IR_CHECK)/$(mode)/,report.
 HANDOFF_IR_GENERATOR := scripts/check_ir.tcl
 
 TIMING_REPORTS := $(BUILD)/timing
+TIMING_JOBS := 9
 TIMING_SUMMARIES := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(TIMING_REPORTS)/$(mode)/$(corner)/summary.txt))
 CHAIN_DESCRIPTION := $(BUILD)/chains/$(TOP)_scan_chains.txt
 
@@ -583,6 +587,35 @@ $(TIMING_REPORTS)/%/summary.txt: $(BUILD)/$(LAST)/$(TOP).def $(BUILD)/$(LAST)/$(
 	  CORNER=$(lastword $(subst /, ,$*)) OUT=$(@D) $(TIMING) flow/timing_reports.tcl 2>&1 | tee $(@D)/timing.log
 
 timing-reports: $(TIMING_SUMMARIES)
+
+# Worst setup and hold slack of every mode and corner of the timing reports against those of the
+# sign-off run in SIGNOFF_OUT, which must have judged the same layout; 0.5 ps apart at most.
+# compare-handoff-timing-bad runs it on a copy whose capture hold at FF reads 1 ps better and
+# which lacks the shift summary at TT, and must fail on exactly those two.
+.PHONY: compare-handoff-timing compare-handoff-timing-bad
+
+HANDOFF_TIMING_BAD := $(BUILD)/handoff_timing_bad
+
+compare-handoff-timing: $(TIMING_SUMMARIES)
+	mkdir -p $(CHECKS)
+	python3 scripts/compare_handoff_timing.py --reports $(TIMING_REPORTS) --signoff $(SIGNOFF_OUT) \
+	  | tee $(CHECKS)/handoff_timing.txt
+
+compare-handoff-timing-bad: $(TIMING_SUMMARIES)
+	rm -rf $(HANDOFF_TIMING_BAD)
+	for summary in $(TIMING_SUMMARIES); do \
+	  copy=$(HANDOFF_TIMING_BAD)/$${summary#$(TIMING_REPORTS)/}; \
+	  mkdir -p $$(dirname $$copy); cp $$summary $$copy; \
+	done
+	awk '$$1 == "all" && $$2 == "hold" { $$3 = sprintf("%.1f", $$3 + 1.0) } { print }' \
+	  $(TIMING_REPORTS)/capture/FF/summary.txt > $(HANDOFF_TIMING_BAD)/capture/FF/summary.txt
+	rm $(HANDOFF_TIMING_BAD)/shift/TT/summary.txt
+	if python3 scripts/compare_handoff_timing.py --reports $(HANDOFF_TIMING_BAD) --signoff $(SIGNOFF_OUT) \
+	  > $(HANDOFF_TIMING_BAD)/report.txt 2>&1; then exit 1; fi
+	cat $(HANDOFF_TIMING_BAD)/report.txt
+	test $$(grep -c '^FAIL' $(HANDOFF_TIMING_BAD)/report.txt) -eq 2
+	grep -q '^FAIL: capture FF hold: hand-off ' $(HANDOFF_TIMING_BAD)/report.txt
+	grep -q '^FAIL: shift TT: cannot read .*shift/TT/summary.txt' $(HANDOFF_TIMING_BAD)/report.txt
 
 $(CHAIN_DESCRIPTION): $(BUILD)/$(LAST)/$(TOP).v $(SCAN_CHAINS) scripts/scan_chains.py
 	python3 scripts/scan_chains.py --netlist $< --stitched $(SCAN_CHAINS) --out $@
