@@ -583,6 +583,71 @@ changes state as well as the pin. The paired proof found it in 5 seconds, at
 the port and at the data pin of ``u_record_writer.rec_data[5]``. That fault
 was a single run and is not part of the make target.
 
+Test inputs
+-----------
+
+No test of the project reads a fixed input file. The testbench and our own
+benches make their stimulus as they run, and every bad input that a ``-bad``
+or mutant target needs is made from a build output by its make target. The
+other files that the checks read are the design's own: the constraints, the
+list of open items in signoff/pending, the specification's limits and the
+feed points that the power grid step writes. The cell models that the
+simulations need are read from the PDK where it is installed and copied into
+``build/`` at run time. The project therefore has no ``tests/`` folder. A
+fixed input that a test comes to need goes into ``tests/cases/`` if the
+project writes it and into ``tests/fixtures/`` if it comes from elsewhere.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Test
+     - Where its inputs come from
+   * - Testbench runs, coverage and mutants (``make signoff-function``)
+     - ``tb/tianguan_ccc_tb.sv`` makes every stimulus itself from ``+test``
+       and ``+seed``, and ``tb/ccc_model_pkg.sv`` gives the expected
+       values. The sign-off draws the mutants from the RTL.
+   * - Scan shift simulation (``scan-sim``)
+     - ``scripts/scan_shift_sim.py`` writes the bench's file list from the
+       last netlist and the chain order that the scan stitching wrote
+       (``build/place/scan_chains.txt``). ``scripts/scan_shift_sim.sv`` draws
+       the shift patterns and the functional inputs from ``+seed``.
+   * - Swapped scan links (``scan-sim-swapped``)
+     - A copy of the netlist with two links swapped, which
+       ``scripts/scan_shift_sim.py --swap-links`` writes into ``build/scan``.
+   * - X-state after reset (``check-xstate``)
+     - ``scripts/check_idle_tb.sv`` drives the clocks and resets itself, on
+       the synthesized and final netlists.
+   * - Idle power (``check-idle-power``)
+     - Full load is the testbench's workload run, with the window of
+       ``scripts/check_power_window.sv``. Idle is ``scripts/check_idle_tb.sv``.
+   * - Static drop (``check-ir``)
+     - Activity from the workload and the scan shift simulation, and the feed
+       points that the power grid step writes
+       (``build/floorplan/power_sources.toml``).
+   * - One bump per rail (``check-ir-bad``)
+     - A copy of those feed points that keeps one bump of each rail, made by
+       the make target.
+   * - Clocks, and the shift cut removed (``check-clocks``, ``check-clocks-bad``)
+     - The final database, and a copy of ``constraints/shift.sdc`` without
+       the cut at the test clock muxes, made by the make target.
+   * - Floorplan, SLVT share, gated flops, routed design (``check-floorplan``,
+       ``check-slvt``, ``check-gating``, ``check-route``)
+     - The build's netlists, DEF, databases, SPEF and router report, and
+       signoff/pending for the routed design.
+   * - Equivalence and the inverted output (``equiv``, ``equiv-bad``)
+     - The last netlist, the synthesis reference and the RTL, and a copy of
+       the netlist with one buffer made an inverter by
+       ``scripts/mutate_netlist.py``.
+   * - Hand-off set and its faults (``check-views``, ``check-views-bad``)
+     - The hand-off set, and a copy with six faults made by the make target.
+   * - Flow slack and hand-off timing against the sign-off
+       (``compare-slack``, ``compare-handoff-timing`` and their ``-bad``
+       targets)
+     - The flow's slack or the hand-off timing reports, and the timing
+       results of the sign-off run in ``build/signoff``. The bad copies are
+       made from them by the make targets.
+
 Readings of the specification
 -----------------------------
 
