@@ -210,7 +210,7 @@ check-route: $(BUILD)/$(LAST)/$(TOP).odb $(BUILD)/$(LAST)/$(TOP).def $(BUILD)/$(
 	    $(LAYOUT) scripts/check_route.tcl > $(CHECKS)/route/$$mode.constraints.log 2>&1 & \
 	  for corner in SS FF; do \
 	    PART=timing TIMING_CHECKS=slack MODE=$$mode CORNER=$$corner DEF=$(BUILD)/$(LAST)/$(TOP).def \
-	      SPEF=$(BUILD)/$(LAST)/$(TOP).spef PENDING=signoff/pending \
+	      SPEF=$(BUILD)/$(LAST)/$(TOP).spef PENDING=signoff/pending LIBERTY_COPIES=$(CHECKS)/route/liberty/$$mode.$$corner \
 	      $(TIMING) scripts/check_route.tcl > $(CHECKS)/route/$$mode.$$corner.log 2>&1 & \
 	  done; \
 	done; \

@@ -53,8 +53,28 @@ if {[lindex $corners 0] ni {SS FF}} {
 }
 define_corners {*}$corners
 set corner_files [dict create SS $liberty_files FF $fast_liberty_files]
+
+# Where LIBERTY_COPIES names a folder, the sequential views are read from copies without the
+# condition on the clock gates' falling CLK to GCLK arc. With SE held at 1 (scan_en in shift)
+# OpenROAD's timer passes no edge through that arc and leaves every gated register untimed, while
+# the sign-off times them.
+set condition {(timing_type : combinational_fall;\n)[ \t]*when : "\(ENA\) \+ \(!ENA \* SE\)";\n}
 foreach corner $corners {
   foreach file [dict get $corner_files $corner] {
+    if {[info exists ::env(LIBERTY_COPIES)] && [string match *_SEQ_* [file tail $file]]} {
+      set channel [open $file]
+      set text [read $channel]
+      close $channel
+      set gates [regsub -all $condition $text {\1} text]
+      if {$gates != 10} {
+        error "check_route: expected the condition on 10 clock gates in $file, found $gates"
+      }
+      file mkdir $::env(LIBERTY_COPIES)
+      set file $::env(LIBERTY_COPIES)/[file tail $file]
+      set channel [open $file w]
+      puts -nonewline $channel $text
+      close $channel
+    }
     read_liberty -corner $corner $file
   }
 }
