@@ -114,13 +114,21 @@ report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -sort_
 # are cut here, after the slack reports, so that every register sees only the clock that its
 # mux selects. In capture scan_en is held at 0 as well, as it is at the pulse, or its input delay
 # would reach the clock pins through the selects.
-# In shift the timer holds every memory clock gate's output at 0, because ce_in is 0 there and it
-# takes no account of the test enable, which passes the clock. scan_en is therefore set free for
-# this part, so that the memories keep their arrivals. The cut arcs leave the clocks as selected.
+# In shift the timer holds a clock gate's output at 0 wherever its enable is 0 (the memories'
+# gates, whose ce_in is 0 there), and takes no account of SE, which is 1 and passes the clock.
+# Such an enable is set to 1 for this part, which passes the clock as SE does, so that the
+# memories keep their arrivals.
 set test_muxes [get_cells {g_group_clock[*].u_test_clock_mux.u_mux u_test_clock_mux_reg.u_mux}]
 if {$mode eq "shift"} {
   set_disable_timing -from B1 -to Y $test_muxes
-  unset_case_analysis [get_ports scan_en]
+  suppress_message STA 1521
+  foreach gate [get_cells -filter "ref_name =~ ICG*" *] {
+    set enable [get_pins -of_objects $gate -filter "lib_pin_name == ENA"]
+    set test [get_pins -of_objects $gate -filter "lib_pin_name == SE"]
+    if {[sta::pin_sim_logic_value $enable] eq "0" && [sta::pin_sim_logic_value $test] eq "1"} {
+      set_case_analysis 1 $enable
+    }
+  }
 } elseif {$mode eq "capture"} {
   set_case_analysis 0 [get_ports scan_en]
   set_disable_timing -from A1 -to Y $test_muxes
