@@ -16,10 +16,10 @@ which run signoff-4 built from a clean checkout of commit 37e4a41 and signed
 off, and which run release-3, release 1.1 (commit 7e44a13), built again from
 a clean checkout and signed off with the same figures. Release 1.0 (run
 release-2) has the layout from before the capture clock change, with the
-figures of its own record. The timing figures of this page come from its hand-off
-reports, which read the sign-off's extraction in the router's timer and so
-can differ from the sign-off's by a few ps, most on paths from and to ports
-(runs/2026-12-21-flow-correlation.rst).
+figures of its own record. The hand-off timing reports are written in the
+sign-off's timer on the sign-off's extraction, and their worst slack of every
+mode and corner is checked against the sign-off run's ("Hand-off set",
+below).
 
 Neighbours
 ----------
@@ -543,8 +543,11 @@ Hand-off set
 ``make handoff`` writes the hand-off set into ``build/handoff/`` from the
 layout after the ECO (``build/eco``), the final one. None
 of it is committed. From a clean checkout it builds the whole flow first. On
-a built layout it takes about a minute, and about five when the GDS, the
-views and the power, shift simulation and drop checks are made again.
+a built layout most of its time goes to the nine timing sessions, one for
+each mode and corner, which take about four and a half minutes and 2.4 GB
+each and run side by side under ``make -j``. The GDS, the views and the
+power, shift simulation and drop checks add about four minutes when they are
+made again.
 ``HANDOFF_RUN=name`` names the run in the manifest. The GDS carries the time
 it was written, so its hash changes whenever it is made again.
 
@@ -609,6 +612,21 @@ last position. For example::
 The description is traced on the final netlist, from each ``scan_out``
 through the test mode gate, the buffers and inverters back to its
 ``scan_in``, and must agree with the order that the scan stitching wrote.
+
+The timing reports are written in OpenROAD's timer on the DEF and the SPEF
+of the final layout, the timer and extraction that the sign-off runs, so that
+they read the sign-off's slack. Our earlier reports came from the router's
+timer, which on release-3's layout read capture hold at FF 2.1 ps worse and
+functional setup at SS 0.7 ps worse than the sign-off
+(runs/2026-12-22-handoff-timing.rst). After the sign-off command, ``make
+release`` runs ``make compare-handoff-timing``, which reads the worst setup
+and hold slack of every mode and corner from the summaries and from the
+sign-off run's timing results. It fails if any pair is more than 0.5 ps
+apart, if a mode or corner is missing on either side, or if the sign-off run
+judged another DEF than the one the reports were written from. ``make
+compare-handoff-timing-bad`` runs it on a copy whose capture hold at FF reads
+1 ps better and which lacks the shift summary at TT, and it must fail on
+exactly those two.
 
 ``make check-views`` checks the set: every view present, the LEF macro of
 the die's size with the netlist's pins, one cell per Liberty corner with an

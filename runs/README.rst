@@ -485,6 +485,16 @@ Records of the deciding runs are beside this file.
      - 0
      - 14,602
      - release-3
+   * - handoff-timing
+     - 5
+     - hand-off timing reports in the sign-off's timer on the layout of release-3
+     - +11.1 (sign-off timer)
+     - 0
+     - +7.0 (FF, every mode, sign-off timer)
+     -
+     -
+     - 14,602
+     - hand-off timing
 
 From signoff-1 on, slack is the sign-off's (its own extraction) where the
 column says so, and the layout has the frozen outline.
