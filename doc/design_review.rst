@@ -41,8 +41,8 @@ the testbench run, sign-off check or flow run that covers the case.
        could not leave in the cycle it was needed.
      - high
      - In-order FIFO. A beat bypasses the memory only while the memory is
-       empty, and memory reads are issued a cycle ahead into a two-entry
-       output stage (Plan, "Record writer").
+       empty, and memory reads are issued ahead into a three-entry output
+       stage (Plan, "Record writer").
      - Testbench runs ``test=random`` and ``test=stall``, with random ``rec_ready`` stalls, checking beat order
        and ``rec_last``.
    * - O3

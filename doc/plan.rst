@@ -133,10 +133,20 @@ Record writer
 At the copy-out edge the record writer saturates the lanes' sums, adds the two
 halves' weighted sums and keeps the results with the tracks' identifiers and
 tags. It then sends two beats per valid lane, lane 0 first. Beats pass through
-an in-order FIFO built from the two 128x64 register files (the low and high
-halves of a beat). A beat bypasses the memory only while the memory is empty.
-Memory reads are issued one cycle ahead into a two-entry output stage, so
-stored beats also leave at one per cycle.
+an in-order FIFO: the output register, a three-entry stage and the two 128x64
+register files (the low and high halves of a beat). A beat bypasses the memory
+while the memory is empty and the stage has room.
+
+The memories' reads and writes are decided from registered state alone, so
+``rec_ready`` reaches only the output register, the stage's read pointer and
+the counts. A beat is written to the memory when the memory already holds one
+or when the stage and a read in flight fill all three entries. A read is issued
+while fewer than three beats are staged or arriving. A read takes two edges to
+reach the stage, and while the memory holds beats the stage and the read in
+flight always hold two or more, so the output register never waits on the
+memory. A beat read out in the same cycle as a new beat is produced, and the
+stage takes both. With ``rec_ready`` high no beat enters the memory, so a
+batch's beats leave on consecutive edges as the schedule below gives them.
 
 Pipeline and schedule
 ---------------------
