@@ -376,6 +376,37 @@ IDLE_POWER_REPORT = DB=$(DATABASE_$(POWER_STAGE)) SPEF=$(SPEF_$(POWER_STAGE)) ST
 check-idle-power-report: $(POWER_CHECK)/full/pins.saif $(POWER_CHECK)/idle/pins.saif
 	$(IDLE_POWER_REPORT)
 
+# Standard-cell power by unit and kind, at full load and idle, from the activity of the last
+# check-idle-power on the same stage. Flop clock pins are told from flop data by a second reading of
+# each activity in which no pin off the clock network toggles. power-breakdown-bad leaves the track
+# store out of the unit map, which must fail on its cells.
+.PHONY: power-breakdown power-breakdown-bad
+
+BREAKDOWN = $(POWER_CHECK)/breakdown
+
+power-breakdown:
+	mkdir -p $(BREAKDOWN)
+	PART=network DB=$(DATABASE_$(POWER_STAGE)) STAGE=$(POWER_STAGE) OUT=$(BREAKDOWN) \
+	  $(LAYOUT) scripts/power_breakdown.tcl 2>&1 | tee $(BREAKDOWN)/network.log
+	for load in full idle; do \
+	  python3 scripts/power_breakdown.py clock-only --saif $(POWER_CHECK)/$$load/pins.saif \
+	    --clock-pins $(BREAKDOWN)/clock_pins.txt --out $(BREAKDOWN)/$${load}_clock.saif; \
+	done
+	PART=readings DB=$(DATABASE_$(POWER_STAGE)) SPEF=$(SPEF_$(POWER_STAGE)) STAGE=$(POWER_STAGE) OUT=$(BREAKDOWN) \
+	  READINGS="FULL FULL_CLOCK IDLE IDLE_CLOCK" \
+	  FULL_SAIF=$(POWER_CHECK)/full/pins.saif FULL_SCOPE=tianguan_ccc_tb/dut \
+	  FULL_CLOCK_SAIF=$(BREAKDOWN)/full_clock.saif FULL_CLOCK_SCOPE=tianguan_ccc_tb/dut \
+	  IDLE_SAIF=$(POWER_CHECK)/idle/pins.saif IDLE_SCOPE=idle_tb/dut \
+	  IDLE_CLOCK_SAIF=$(BREAKDOWN)/idle_clock.saif IDLE_CLOCK_SCOPE=idle_tb/dut \
+	  $(LAYOUT) scripts/power_breakdown.tcl 2>&1 | tee $(BREAKDOWN)/readings.log
+	python3 scripts/power_breakdown.py report $(BREAKDOWN) --stage $(POWER_STAGE) --out $(POWER_CHECK)/breakdown.txt
+
+power-breakdown-bad:
+	if python3 scripts/power_breakdown.py report $(BREAKDOWN) --stage $(POWER_STAGE) --out $(BREAKDOWN)/bad.txt \
+	  --leave-out "track store" > $(BREAKDOWN)/bad.log 2>&1; then exit 1; fi
+	grep '^power breakdown: fail' $(BREAKDOWN)/bad.log
+	grep -q '^power breakdown: fail, [0-9]* cells map to no unit, below u_track_store$$' $(BREAKDOWN)/bad.log
+
 # Scan shift activity from the first shift period on, for the drop in shift and capture
 SHIFT_CHECK = $(CHECKS)/shift/$(POWER_STAGE)
 SHIFT_FROM_PS := 20000
