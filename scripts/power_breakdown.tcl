@@ -44,8 +44,8 @@ if {$::env(PART) eq "network"} {
 
   # Every pin on a clock net, from the ports down
   set clock_nets {}
-  foreach port [all_clocks] {
-    foreach source [get_property $port sources] {
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
       set bterm [$block findBTerm [get_full_name $source]]
       dict set clock_nets [[$bterm getNet] getName] 1
     }
