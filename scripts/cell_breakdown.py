@@ -18,7 +18,7 @@ CATEGORIES = (
     ("slew and capacitance repair", r"^load_slew\d+$"),
     ("port buffers", r"^(port_buffer|input|output)\d+$"),
     ("logic rebuilt by repair", r"^remap\d+$"),
-    ("macro output buffers", r".*\.u_macro_\d+$"),
+    ("tie buffers at macro pins", r".*\.u_macro_\d+$"),
     ("scan output gates", r"^scan_out_gate_"),
     ("lock-up latches", r"^lockup"),
 )
