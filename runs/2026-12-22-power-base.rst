@@ -654,9 +654,10 @@ What was not read or checked
   buffers on scan links go to the unit of the flop that they feed.
 - No hierarchical netlist exists to check the shares against, since
   synthesis flattens the design.
-- ``scripts/cell_breakdown.py`` labels the 234 BUFx8 cells named
-  ``*.u_macro_N`` as macro output buffers. All of them are driven by TIELO
-  cells and drive macro inputs, so the breakdown books them as buffers from
-  ties to macro pins. The label there is still wrong.
+- ``scripts/cell_breakdown.py`` labelled the 234 BUFx8 cells named
+  ``*.u_macro_N`` as macro output buffers when this reading was made. All of
+  them are driven by TIELO cells and drive macro inputs, so the breakdown
+  books them as buffers from ties to macro pins, and the cell breakdown now
+  calls them tie buffers at macro pins.
 - Only the typical corner was read, and only on release-3's files. The target
   has not run inside a whole flow build.

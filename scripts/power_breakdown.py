@@ -63,15 +63,14 @@ SEGMENT_KINDS = {
     "tapped": "macro taps",
 }
 
-# Layout cells by the step that added them, from the cell breakdown's labels. What it calls macro
-# output buffers are buffers from tie cells to macro inputs, so they get a kind of that name.
+# Layout cells by the step that added them, from the cell breakdown's labels
 CATEGORY_KINDS = (
     ("hold buffers", "hold"),
     ("timing repair", "repair"),
     ("slew and capacitance repair", "repair"),
     ("logic rebuilt by repair", "repair"),
     ("port buffers", "port buf"),
-    ("macro output buffers", "tie buffers"),
+    ("tie buffers at macro pins", "tie buffers"),
     ("scan output gates", "scan"),
     ("lock-up latches", "scan"),
     ("ties", "ties"),
