@@ -84,16 +84,16 @@ set port_register_window 30.0
 # Macro clock taps
 set macro_clock_pins {clk rclk wclk}
 set macro_clock_buffer BUFx12f_ASAP7_75t_L
-# The register files' clock gates take their enables straight from ports (rec_ready), which an
-# early gate would starve, so only the bin-store SRAMs run ahead of their registers.
+# Only the bin-store SRAMs run ahead of their registers. The register files' write data comes
+# from the record writer's copy-out logic and the track store's input filter, which a lead
+# would shorten.
 set macro_clock_leads {fakeram_256x128 60.0 fakeregfile_64x64 0.0 fakeregfile_128x64 0.0}
 set macro_tap_skip_levels 2
 set macro_tap_reach 250.0
 set macro_tap_passes 6
-# The bin-store SRAMs' gates sit on their taps, ahead of the feed buffer and the long wire, which
-# then rest between accesses. The register files' gates stay at the macros, since their enables
-# come from ports with little slack.
-set macro_gates_at_taps {fakeram_256x128}
+# Every macro's gates sit on its taps, ahead of the feed buffer and the long wire, which then
+# rest between accesses. The register files' enables come from registered state alone.
+set macro_gates_at_taps {fakeram_256x128 fakeregfile_64x64 fakeregfile_128x64}
 
 # Test clock balance
 # The register port's stages below its root mux, against the core's mean
