@@ -513,6 +513,15 @@ start of zeros and from a start of ones, as the fault check runs them, and
        stays still while its enable is low would have to look inside the
        design, which the sign-off does not allow a bench to do, and the
        fault check builds its faults without the RTL's assertions.
+   * - The record writer's send gate enabled at every edge (``produce``
+       held at 1 in the gate's enable)
+     - Not observable, and it passes every run of the locked bench. The send
+       sequence then loads at every edge, but outside copy-out and sending
+       its next state equals its present one, so the fault costs power and
+       changes no value. It shows only as power (eleven flops clocked at
+       every edge), well inside the idle check's limit, and the bench cannot
+       see it, for the reason given for the test enable above. Found by the
+       mutant check on the gated record writer.
    * - A bank slice's ``threshold_valid`` without reset (``u_bank_g0_p7``)
      - Not observable, and it passes every run. ``threshold_valid`` takes
        ``tile_commit``, which the bin writer clears at the first edge of the
