@@ -225,3 +225,69 @@ the testbench run, sign-off check or flow run that covers the case.
      - Testbench run ``test=core_reset`` with a core reset alone in mid-traffic and a register
        read in the first cycle after it ends, checking the reset values and
        the reload.
+
+Release 1.2 changes
+-------------------
+
+The plan for release 1.2 (the record memories' enables off ``rec_ready``,
+power and hold-buffer recovery, the macros' supply hookup) was read in the
+same way against the requirements, the plan, the records of release 1.1 and
+the locked testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 35 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - The ``rec_ready`` change fails a run of the locked testbench and is
+       listed as a miss. The sign-off's release bars allow nothing open, so
+       the release cannot pass.
+     - high
+     - A change that the locked testbench rejects changes the block's
+       behaviour at its ports and stays out of the release. The attempt is
+       recorded in runs/.
+     - Every run of the locked testbench in the sign-off's bench check.
+   * - R2
+     - The record port is timed to the edge. Sending every beat through one
+       more register moves beat 0 by a cycle, and a two-entry stage read
+       from registered occupancy leaves a one-cycle gap in ``rec_valid``
+       after a stall. The memory write depends on ``rec_ready`` as well as
+       the read.
+     - high
+     - Both memory enables are decided from registered state, with a
+       three-entry stage that takes a read-out beat and a produced beat in
+       the same cycle (Plan, "Record writer"). The port timing is unchanged.
+     - Testbench runs ``stall`` and ``random`` (beat order, no gap while a
+       beat waits), every run's schedule check; runs/2026-12-22-rec-ready.rst.
+   * - R3
+     - Spare flops with a tied clock are unconstrained endpoints, escape the
+       idle check's clock walk, cost idle power on the tree and are absent
+       from the synthesized netlist that the equivalence proof pairs.
+     - medium
+     - No spare cells in this release. They belong to a later metal-only
+       change, planned with the frozen-database check.
+     - Not applicable.
+   * - R4
+     - Gates halfway up the clock tree took 0.31 mW of idle power but added
+       2,413 hold buffers, and smaller trunk buffers left hold misses of
+       52 ps at FF.
+     - medium
+     - RTL gating of the flops that change only on an event, and the
+       register files' gates on their taps, come first. Tree changes count
+       their hold buffers against the hold-buffer aim.
+     - The idle power check and the cell breakdown of the release run.
+   * - R5
+     - With each macro's current spread evenly over its pins, the worst drop
+       is at a record memory in capture (3.77%), which already has a grid of
+       its own, and grid changes there cost ``rec_ready`` setup 6.6 to
+       12.7 ps.
+     - medium
+     - Hookup work after the ``rec_ready`` change, with each worst place
+       diagnosed as hookup or neighbouring current. Capture figures are
+       marked as estimates, since capture power is derived from shift.
+     - The drop check under both macro models (``make check-ir``).
