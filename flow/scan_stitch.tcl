@@ -43,6 +43,30 @@ proc clock_group {net} {
   return $group
 }
 
+# Flops clocked from the reg_clk root, through buffers and clock gates
+set register_root_net [[[$block findInst u_clock_mux_reg.u_mux] findITerm Y] getNet]
+
+proc on_register_clock {net} {
+  global register_root_net on_register_clock_of_net
+  set name [$net getName]
+  if {[info exists on_register_clock_of_net($name)]} {
+    return $on_register_clock_of_net($name)
+  }
+  set result [expr {$name eq [$register_root_net getName]}]
+  set driver [$net getFirstOutput]
+  if {!$result && $driver ne "NULL"} {
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set result [on_register_clock [[$inst findITerm CLK] getNet]]
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      set result [on_register_clock [[$inst findITerm A] getNet]]
+    }
+  }
+  set on_register_clock_of_net($name) $result
+  return $result
+}
+
 # Removes a tie or buffer whose outputs no longer reach anything, and what fed only it
 proc remove_unloaded {inst} {
   if {![regexp {^(TIE|BUF|INV|HB)} [[$inst getMaster] getName]]} return
@@ -174,6 +198,17 @@ for {set group 0} {$group < 4} {incr group} {
     set last [lrange [lindex $order end] 1 2]
     if {[distance $input $last] + [distance $first $output] < [distance $input $first] + [distance $last $output]} {
       set order [lreverse $order]
+    }
+
+    # A chain must not start at a reg_clk flop. Its scan_in is timed against core_clk, so the first
+    # link is a crossing bounded to one core period without clock latency, which the shift-mode hold
+    # buffers on that link overrun. Leading reg_clk flops go behind the first core_clk flop.
+    set lead 0
+    while {$lead < [llength $order] && [on_register_clock [[[lindex $order $lead 0] findITerm CLK] getNet]]} {
+      incr lead
+    }
+    if {$lead > 0 && $lead < [llength $order]} {
+      set order [concat [lrange $order $lead $lead] [lrange $order 0 [expr {$lead - 1}]] [lrange $order [expr {$lead + 1}] end]]
     }
     set chain_flops($chain) $order
     set chain_group($chain) $group
