@@ -403,8 +403,72 @@ header registers, the record output stage and the configuration registers.
 Every gate takes ``scan_en`` as its test enable. The macros' own clocks are
 gated by their access enables, so an idle bank draws no clock power.
 
+Control state that changes only on an event has a gate of its own, enabled by
+that event in the same cycle, so it sees exactly the edges at which it can
+change and keeps its timing cycle for cycle. Each enable includes the unit's
+registered reset, so the synchronous reset still takes effect.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Registers
+     - Enable
+   * - configuration registers
+     - each event counter (16 flops)
+     - its increment while below the maximum, a counter clear, reset
+   * - configuration registers
+     - captured request (38)
+     - synchronized request seen while idle
+   * - configuration registers
+     - request sequence and ``done`` (4)
+     - synchronized request, or any state but idle, reset
+   * - configuration registers
+     - read data (32)
+     - a read performed, reset
+   * - register port
+     - ``reg_rdata`` (32)
+     - acknowledge rising, reset
+   * - register port
+     - held request (38)
+     - a new request seen
+   * - bank slice
+     - ``threshold_valid``, ``write_valid``, ``read_sampled``
+     - a commit or a read launch, or one of the three set, reset
+   * - bin writer
+     - stream rows and tiles (18)
+     - an event start or an accepted beat, reset
+   * - bin writer
+     - event state and tag (19)
+     - an event start or close, a framing error, a tile commit, reset
+   * - bin writer
+     - commit pipeline, commit address, written half and tag (23)
+     - a tile commit, or one in the pipeline, reset
+   * - bank scheduler
+     - half tags (16)
+     - an event written
+   * - bank scheduler
+     - halves and batch state (19)
+     - an event written or finished, a bin drop, a batch load, the pending
+       set's enable, spacing left, reset
+   * - bank scheduler
+     - read tile and address (15)
+     - shares the pending set's gate
+   * - track store
+     - input filter state, input tag and write pointer (23)
+     - a registered input word, reset
+   * - track store
+     - fetcher state, read, issued and consumed pointers, fetch tag (38)
+     - a read issued or examined, a batch load or a track drop, reset
+
+The scheduler's tile search is too deep to feed a gate's enable, so its
+launch is not used as one. The pending set's registered enable already covers
+every launch, because the pending set itself changes at each launch, and the
+batch state and read address rely on that. The RTL flags a launch while that
+enable is low.
+
 The table counts flops of the synthesized netlist at five lanes (the project's
-gating check, ``make check-gating``).
+gating check, ``make check-gating``, run event-gating-b).
 
 .. list-table::
    :header-rows: 1
@@ -419,11 +483,11 @@ gating check, ``make check-gating``).
      - 99.8%
    * - bank slices (18)
      - 7,002
-     - 72
-     - 99.0%
+     - 18
+     - 99.7%
    * - record writer
-     - 1,861
-     - 65
+     - 1,993
+     - 69
      - 96.5%
    * - window and claim unit
      - 1,664
@@ -431,31 +495,36 @@ gating check, ``make check-gating``).
      - 99.8%
    * - configuration registers
      - 998
-     - 206
-     - 79.4%
+     - 4
+     - 99.6%
    * - bin writer
      - 694
-     - 100
-     - 85.6%
+     - 40
+     - 94.2%
    * - track store
      - 311
-     - 67
-     - 78.5%
+     - 6
+     - 98.1%
    * - bank scheduler
      - 187
-     - 59
-     - 68.4%
+     - 9
+     - 95.2%
    * - register port and reset synchronizers
      - 79
-     - 79
-     - 0%
+     - 9
+     - 88.6%
    * - total
-     - 23,586
-     - 671
-     - 97.2%
+     - 23,718
+     - 178
+     - 99.2%
 
-The ungated flops are control state that must see every edge (stream modes,
-pointers, counters, valid bits and the reset distribution registers).
+The ungated flops are the reset distribution registers and the synchronizers,
+the enables that other gates load a cycle ahead, and registers that take a
+port or a pulse at every edge: the bin writer's stream modes, ready and view
+registers and its commit and error strobes, the scheduler's load, drop and
+read strobes, the track store's ready, input valid and error strobes, and the
+lane stages' valid bits. The record writer's pointers and output state are
+ungated as well.
 
 Configuration
 -------------
