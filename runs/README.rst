@@ -485,6 +485,26 @@ Records of the deciding runs are beside this file.
      - 0
      - 14,602
      - release-3
+   * - event-gating-a
+     - 5
+     - ECO, idle power and gating checks; release-3's sources with the configuration registers, register port, bank slices, bin writer and scheduler gated
+     - +12.3
+     - 0
+     - +3.9
+     -
+     - 0
+     - 14,550
+     - event gating
+   * - event-gating-b
+     - 5
+     - ECO, idle power and gating checks; the track store gated as well, with the record writer's new output path
+     - +39.1
+     - 0
+     - +6.8
+     -
+     - 0
+     - 14,594
+     - event gating
 
 From signoff-1 on, slack is the sign-off's (its own extraction) where the
 column says so, and the layout has the frozen outline.
