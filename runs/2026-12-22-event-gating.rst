@@ -291,18 +291,25 @@ event-gating-b, none left over.
 
 We also tried to prove release-3's ECO netlist equal to the new RTL (our
 changes, with release-3's record writer) in the settled proof, with registers
-free. After 917 s it ended without an answer:
+free. After 917 s it ended without an answer, having found no relation
+between the two sets of registers, and no run that shows a difference at a
+port either. The new gates have no partner in the old netlist, and the old
+synthesis hints do not describe them, so this was not pursued.
 
-.. code-block:: text
+Failed or not checked
+---------------------
 
-   Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found
+- ``make check-floorplan`` fails on event-gating-b's placement:
 
-It found no run that shows a difference at a port either. The new gates have no
-partner in the old netlist, and the old synthesis hints do not describe them,
-so this was not pursued.
+  .. code-block:: text
 
-Not checked
------------
+     FAIL: group sizes 5876 / 6018 / 5877 / 5939 flops, spread 2.4% (limit 2%)
+
+  Group 1 holds the record writer, which the merged output path grew by 132
+  flops (release-3 had 5,886 in group 1 and a spread of 1.1%). This change
+  moves no flop between groups, so the groups need a new balance for the
+  record writer change. ``make scan-sim`` passed on the same layout (32 chains
+  of 734 to 753 flops).
 
 - The new RTL is not proved equal to the old. The function is covered by the
   locked bench, and each layout by the equivalence proofs against its own RTL,
