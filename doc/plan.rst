@@ -467,8 +467,9 @@ every launch, because the pending set itself changes at each launch, and the
 batch state and read address rely on that. The RTL flags a launch while that
 enable is low.
 
-The table counts flops of the synthesized netlist at five lanes (the project's
-gating check, ``make check-gating``, run event-gating-b).
+The table counts flops of the synthesized netlist of commit 18367f3 at five
+lanes, which adds the record writer's own gates to run event-gating-b (the
+project's gating check, ``make check-gating``).
 
 .. list-table::
    :header-rows: 1
@@ -487,8 +488,8 @@ gating check, ``make check-gating``, run event-gating-b).
      - 99.7%
    * - record writer
      - 1,993
-     - 69
-     - 96.5%
+     - 10
+     - 99.5%
    * - window and claim unit
      - 1,664
      - 3
@@ -515,16 +516,15 @@ gating check, ``make check-gating``, run event-gating-b).
      - 88.6%
    * - total
      - 23,718
-     - 178
-     - 99.2%
+     - 119
+     - 99.5%
 
 The ungated flops are the reset distribution registers and the synchronizers,
 the enables that other gates load a cycle ahead, and registers that take a
 port or a pulse at every edge: the bin writer's stream modes, ready and view
 registers and its commit and error strobes, the scheduler's load, drop and
 read strobes, the track store's ready, input valid and error strobes, and the
-lane stages' valid bits. The record writer's pointers and output state are
-ungated as well.
+lane stages' valid bits.
 
 Configuration
 -------------
