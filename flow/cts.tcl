@@ -624,19 +624,12 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
-# Repair
-# The hold repair also covers the test modes, in which one clock reaches the core and the register
-# port and the scan chains shift. So scan_en is left free and the crossings between core_clk and
-# reg_clk keep their hold checks for it alone. Setup stays as in functional mode.
+# Setup repair
+# Hold waits for the global routes. Placement estimates put the macros' long clock wires at about
+# twice their routed delay, and a hold repair here padded the bank SRAMs' inputs for a skew that
+# routing then took away.
 estimate_parasitics -placement
 repair_timing -setup
-unset_case_analysis [get_ports scan_en]
-unset_path_exceptions -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
-unset_path_exceptions -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
-repair_timing -hold -hold_margin $hold_margin
-set_case_analysis 0 [get_ports scan_en]
-set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
 detailed_placement
 check_placement
 global_connect

@@ -30,15 +30,16 @@ global_route -congestion_iterations $global_route_iterations -congestion_report_
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-# The hold repair covers the test modes as after the clock tree, with scan_en free and the
-# crossings between core_clk and reg_clk checked for hold.
+# Hold is repaired here first, on the global routes' parasitics. It also covers the test modes, in
+# which one clock reaches the core and the register port and the scan chains shift, so scan_en is
+# left free and the crossings between core_clk and reg_clk keep their hold checks for it alone.
 global_route -start_incremental
 repair_design
 repair_timing -setup
 unset_case_analysis [get_ports scan_en]
 unset_path_exceptions -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
 unset_path_exceptions -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $route_hold_margin
 set_case_analysis 0 [get_ports scan_en]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]

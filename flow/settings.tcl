@@ -78,7 +78,6 @@ set clock_wire_layer M5
 set port_buffer_cell BUFx4_ASAP7_75t_L
 set register_tree_delay_stages 2
 set register_tree_delay_cell BUFx12f_ASAP7_75t_L
-set hold_margin 5.0
 set port_register_window 30.0
 
 # Macro clock taps
@@ -110,6 +109,7 @@ set test_clock_gain 1.0
 # The kit's own flow takes a quarter of every layer's tracks off for global routing.
 set global_route_adjustment 0.25
 set global_route_iterations 100
+set route_hold_margin 5.0
 
 # Fill and stream
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
