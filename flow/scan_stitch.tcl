@@ -43,6 +43,31 @@ proc clock_group {net} {
   return $group
 }
 
+# Clock gate and root mux above a clock net, through buffers and inverters. A flop without a gate
+# takes its root mux as its gate.
+proc clock_source {net} {
+  global source_of_net
+  set name [$net getName]
+  if {[info exists source_of_net($name)]} {
+    return $source_of_net($name)
+  }
+  set source {}
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set source [list [$inst getName] [lindex [clock_source [[$inst findITerm CLK] getNet]] 1]]
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      set source [clock_source [[$inst findITerm A] getNet]]
+    } else {
+      set source [list [$inst getName] [$inst getName]]
+    }
+  }
+  set source_of_net($name) $source
+  return $source
+}
+
 # Removes a tie or buffer whose outputs no longer reach anything, and what fed only it
 proc remove_unloaded {inst} {
   if {![regexp {^(TIE|BUF|INV|HB)} [[$inst getMaster] getName]]} return
@@ -119,6 +144,34 @@ proc serpentine {flops} {
   return $order
 }
 
+# Flops of one clock gate run together, in the order in which the serpentine visits them, and the
+# gates follow one another by the mean place of their flops along it. A link between two gates
+# carries the skew between their subtrees, which the hold repair then pads.
+proc gate_runs {order} {
+  global gate_of
+  set runs [dict create]
+  set sums [dict create]
+  set position 0
+  foreach flop $order {
+    set gate $gate_of([lindex $flop 0])
+    dict lappend runs $gate $flop
+    dict incr sums $gate $position
+    incr position
+  }
+  set ranked [lmap gate [dict keys $runs] {
+    list $gate [expr {double([dict get $sums $gate]) / [llength [dict get $runs $gate]]}]
+  }]
+  set result {}
+  foreach entry [lsort -real -index 1 $ranked] {
+    lappend result {*}[dict get $runs [lindex $entry 0]]
+  }
+  return $result
+}
+
+proc on_register_port {flop} {
+  expr {$::root_of([lindex $flop 0]) eq "u_clock_mux_reg.u_mux"}
+}
+
 proc distance {a b} {
   expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
 }
@@ -139,6 +192,7 @@ foreach inst [$block getInsts] {
   if {$group < 0} {
     error "scan stitch: [$inst getName] is clocked from no scan group's root"
   }
+  lassign [clock_source [[$inst findITerm CLK] getNet]] gate_of($inst) root_of($inst)
   set box [$inst getBBox]
   lappend flops($group) [list $inst \
     [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
@@ -167,13 +221,34 @@ for {set group 0} {$group < 4} {incr group} {
   }
   foreach entry [lsort -real -index 1 $chains] part $parts {
     set chain [lindex $entry 0]
-    set order [serpentine $part]
+    set order [gate_runs [serpentine $part]]
     set input [pin_centre [$block findBTerm scan_in\[$chain\]]]
     set output [pin_centre [$block findBTerm scan_out\[$chain\]]]
     set first [lrange [lindex $order 0] 1 2]
     set last [lrange [lindex $order end] 1 2]
     if {[distance $input $last] + [distance $first $output] < [distance $input $first] + [distance $last $output]} {
       set order [lreverse $order]
+    }
+
+    # A chain never starts at a register port flop. The scan inputs count from core_clk, so the
+    # link from scan_in into a reg_clk flop falls under the crossing bound of one core period, and
+    # a long one missed it by 208 ps.
+    if {[on_register_port [lindex $order 0]]} {
+      if {![on_register_port [lindex $order end]]} {
+        set order [lreverse $order]
+      } else {
+        set lead 0
+        while {[on_register_port [lindex $order $lead]]} {
+          incr lead
+        }
+        set gate $gate_of([lindex $order $lead 0])
+        set next $lead
+        while {$next < [llength $order] && $gate_of([lindex $order $next 0]) eq $gate} {
+          incr next
+        }
+        set order [concat [lrange $order $lead [expr {$next - 1}]] [lrange $order 0 [expr {$lead - 1}]] \
+          [lrange $order $next end]]
+      }
     }
     set chain_flops($chain) $order
     set chain_group($chain) $group
@@ -186,6 +261,8 @@ set test_mode_net [[$block findBTerm test_mode] getNet]
 set untied 0
 foreach chain [lsort -integer [array names chain_flops]] {
   set previous [[$block findBTerm scan_in\[$chain\]] getNet]
+  set previous_gate ""
+  set gate_links($chain) 0
   set wire 0.0
   set point [pin_centre [$block findBTerm scan_in\[$chain\]]]
   foreach flop $chain_flops($chain) {
@@ -210,6 +287,10 @@ foreach chain [lsort -integer [array names chain_flops]] {
     }
     set wire [expr {$wire + [distance $point [lrange $flop 1 2]]}]
     set point [lrange $flop 1 2]
+    if {$previous_gate ne "" && $gate_of($inst) ne $previous_gate} {
+      incr gate_links($chain)
+    }
+    set previous_gate $gate_of($inst)
   }
 
   set port_net [[$block findBTerm scan_out\[$chain\]] getNet]
@@ -230,6 +311,7 @@ foreach chain [lsort -integer [array names chain_flops]] {
   set chain_wire($chain) $wire
 }
 puts "scan stitch: [array size chain_flops] chains, $untied scan inputs taken off their ties"
+puts "scan stitch: [tcl::mathop::+ {*}[lmap chain [array names gate_links] {set gate_links($chain)}]] links between clock gates"
 
 # Chain description
 set file [open $out/scan_chains.txt w]
