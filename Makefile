@@ -390,8 +390,9 @@ $(SHIFT_CHECK)/pins.saif: $(NETLIST_$(POWER_STAGE)) $(SCAN_CHAINS) scripts/scan_
 
 # Static drop per rail in each mode, at 1.25 times the mode's power
 # Functional mode takes the full-load workload's activity, shift and capture the scan shift's
-# (capture with its switching power on a quarter of the period). Each mode writes ir.log,
-# report.txt and map.png into $(IR_CHECK)/<mode>, and every mode runs even after a failure.
+# (capture with its switching power on a quarter of the period). Each rail is judged twice, with
+# each macro's supply pins joined and with its current spread evenly along them. Each mode writes
+# ir.log, report.txt and map.png into $(IR_CHECK)/<mode>, and every mode runs even after a failure.
 IR_MODES := func shift capture
 IR_CHECK = $(CHECKS)/ir
 IR_SOURCES := $(POWER_SOURCES)
@@ -423,7 +424,7 @@ check-ir-%:
 	test $$status -eq 0
 
 # The functional check on a copy of the feed points that keeps one bump of each rail, which must
-# fail on both rails
+# fail on both rails under both macro models
 check-ir-bad: $(IR_SAIF_func)
 	mkdir -p $(CHECKS)/ir_bad
 	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
@@ -432,6 +433,9 @@ check-ir-bad: $(IR_SAIF_func)
 	if $(MAKE) check-ir-func IR_CHECK=$(CHECKS)/ir_bad IR_SOURCES=$(CHECKS)/ir_bad/power_sources.toml \
 	  > $(CHECKS)/ir_bad/check.log 2>&1; then exit 1; fi
 	grep -q '^ir func: 12 feed points for VDD' $(CHECKS)/ir_bad/check.log
+	for line in 'VDD joined' 'VDD spread' 'VSS joined' 'VSS spread'; do \
+	  grep -q "^ir func: $$line: worst .*, fail; at " $(CHECKS)/ir_bad/check.log; \
+	done
 	grep -q '^ir func: fail on VDD VSS' $(CHECKS)/ir_bad/check.log
 
 # Utilization, insertion delay and skew per clock and scan group, at both corners

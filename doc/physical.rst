@@ -305,11 +305,12 @@ track memory's VDD and 176 on each record memory's.
 
 The drop depends on how a macro's current enters its pins. The fake macros
 have no internal grid, and our grid analysis spreads each macro's current
-evenly over the vias on its pins, while the sign-off's joins all of a
-macro's supply pins in one node. ``make check-ir`` judges with the pins
-joined, as the sign-off does, and reports the even spread beside it as a
-bound. On the signed-off layout the two differ by 5 to 9 mV at the worst
-macro, and by less than 0.7 mV at 99% of the standard cells.
+evenly along its M4 supply pins (a node every 0.243 um), while the
+sign-off's joins all of a macro's supply pins in one node. A real memory
+lies somewhere between the two, so ``make check-ir`` judges both against
+the limit and names the worst place of each. On release-3's layout the two
+differ by 5 to 9 mV at the worst macro, and by less than 0.7 mV at 99% of
+the standard cells.
 
 .. list-table:: Worst static drop at 1.25 times each mode's power, VDD / VSS (%), limit 3
    :header-rows: 1

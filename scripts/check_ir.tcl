@@ -148,12 +148,13 @@ foreach net {VDD VSS} {
 }
 
 # Macro supply pins
-# Our solver spreads a macro's current evenly over the vias on its supply pins, where the
-# sign-off's joins the pins in one node, so a macro drops more here, most where few straps reach
-# it. The first solve keeps the even spread as a bound. For the second, each macro's M4 supply pins
-# are tied at its centre by an M3 strip of almost no resistance, in memory only. The grid has no
-# M3 straps, and making V3 and the M3 patches of its via stacks ideal as well moved the average
-# drop by 0.02 mV on the signed-off layout.
+# The fake macros have no internal grid, so how a macro's current enters its M4 supply pins is not
+# known, and both ways are judged. The first solve spreads it evenly along the pins, as our solver
+# does by itself, so each pin also carries current along its own length to the nearest via. For
+# the second, each macro's supply pins are tied at its centre by an M3 strip of almost no
+# resistance, in memory only, which is how the sign-off's solver joins them in one node. The grid
+# has no M3 straps, and making V3 and the M3 patches of its via stacks ideal as well moved the
+# average drop by 0.02 mV on the signed-off layout.
 set tech [ord::get_db_tech]
 foreach net {VDD VSS} {
   foreach wire [[$block findNet $net] getSWires] {
@@ -214,7 +215,7 @@ proc percent {volts} {
 
 # Even spread
 foreach net {VDD VSS} {
-  set spread($net) [lindex [solve $net spread] 0]
+  set result(spread,$net) [solve $net spread]
 }
 
 # Joined pins
@@ -248,6 +249,10 @@ set_layer_rc -layer M3 -resistance 1e-9
 set_layer_rc -via V3 -resistance 1e-9
 puts "ir $mode: [dict size $macros] macros with their supply pins tied, $ties ties"
 
+foreach net {VDD VSS} {
+  set result(joined,$net) [solve $net voltage]
+}
+
 # Drop per rail
 # Static drop grows in proportion to the current, so the drop at 1.25 times the power is 1.25
 # times the drop at the mode's power.
@@ -259,34 +264,37 @@ puts $report "Activity $::env(SAIF), parasitics $parasitics"
 if {$dynamic_scale != 1.0} {
   puts $report "Switching and internal power of the activity times $dynamic_scale"
 }
-puts $report [format "Limit %.1f%% of %.2f V at %.2f times the power, with each macro's supply pins joined" \
+puts $report [format "Limit %.1f%% of %.2f V at %.2f times the power, with each macro's supply pins joined and with its current spread evenly along them" \
   $limit_pct $supply(VDD) $power_scale]
 set failed {}
 foreach net {VDD VSS} {
-  lassign [solve $net voltage] worst worst_cell average macro_drop
-  set scaled_pct [percent [lindex $worst 0]]
-  set verdict [expr {$scaled_pct > $limit_pct ? "fail" : "pass"}]
-  if {$verdict eq "fail"} {
-    lappend failed $net
-  }
   set lines {}
-  lappend lines [format "%s: worst %.2f mV, %.2f%% at %.2f times the power, %s; at %s (%.3f, %.3f)" \
-    $net [expr {1e3 * [lindex $worst 0]}] $scaled_pct $power_scale $verdict {*}[lrange $worst 1 3]]
+  foreach model {joined spread} {
+    lassign $result($model,$net) worst worst_cell average macro_drop($model)
+    set scaled_pct [percent [lindex $worst 0]]
+    set verdict [expr {$scaled_pct > $limit_pct ? "fail" : "pass"}]
+    if {$verdict eq "fail" && $net ni $failed} {
+      lappend failed $net
+    }
+    lappend lines [format "%s %s: worst %.2f mV, %.2f%% at %.2f times the power, %s; at %s (%.3f, %.3f)" \
+      $net $model [expr {1e3 * [lindex $worst 0]}] $scaled_pct $power_scale $verdict {*}[lrange $worst 1 3]]
+    puts [format "FIGURE ir_drop_%spct_%s_%s_%s %.2f" [expr {$model eq "joined" ? "" : "spread_"}] $mode $net $stage $scaled_pct]
+  }
+  lassign $result(joined,$net) worst worst_cell average
   lappend lines [format "%s: standard cells at most %.2f mV (%.2f%%) at %s (%.3f, %.3f); average %.2f mV" \
     $net [expr {1e3 * [lindex $worst_cell 0]}] [percent [lindex $worst_cell 0]] {*}[lrange $worst_cell 1 3] \
     [expr {1e3 * $average}]]
-  lappend lines [format "%s: with each macro's current spread evenly over its pin vias, worst %.2f mV (%.2f%%) at %s (%.3f, %.3f)" \
-    $net [expr {1e3 * [lindex $spread($net) 0]}] [percent [lindex $spread($net) 0]] {*}[lrange $spread($net) 1 3]]
   foreach line $lines {
     puts "ir $mode: $line"
     puts $report $line
   }
-  puts $report "$net: macros, worst first (power mW, drop mV, % at $power_scale times)"
-  foreach {inst away} [lsort -stride 2 -index 1 -real -decreasing $macro_drop] {
+  puts $report "$net: macros, worst spread first (power mW; joined mV, %; spread mV, % at $power_scale times)"
+  foreach {inst away} [lsort -stride 2 -index 1 -real -decreasing $macro_drop(spread)] {
     lassign [dict get $macros $inst] master box watts
-    puts $report [format "  %-40s %-20s %5.2f %6.2f %5.2f" $inst $master [expr {1e3 * $watts}] [expr {1e3 * $away}] [percent $away]]
+    set joined [dict get $macro_drop(joined) $inst]
+    puts $report [format "  %-40s %-20s %5.2f %6.2f %5.2f %6.2f %5.2f" $inst $master [expr {1e3 * $watts}] \
+      [expr {1e3 * $joined}] [percent $joined] [expr {1e3 * $away}] [percent $away]]
   }
-  puts [format "FIGURE ir_drop_pct_%s_%s_%s %.2f" $mode $net $stage $scaled_pct]
 }
 if {[llength $failed]} {
   puts $report "Verdict: fail on $failed"
