@@ -217,6 +217,10 @@ Power grid
      - horizontal straps
      - 0.288
      - 10.8
+   * - M6 over the record memories
+     - horizontal straps in place of the core's, from 0.3 um inside the south edge
+     - 0.288
+     - 5.4
    * - M7
      - vertical straps
      - 0.544
@@ -302,6 +306,21 @@ free, and the grid has no halo, so the core's straps beside the memories
 keep their vias to the rails (the default halo had removed 23 via stacks next
 to the track memory). Each register file now has four pairs, 72 vias on the
 track memory's VDD and 176 on each record memory's.
+
+Those M5 straps end at the memory's outline and reach the core's M6 only
+where it crosses the memory. On the core's pitch the south 10.3 um of
+``u_record_mem0`` lay below its lowest M6 crossing, so a third of its current
+ran down thin M5 straps fed from one end. In capture, with the current spread
+along the pins, that alone took 8.8 of its 21.1 mV (3.77%, run
+macro-drop-0). The record memories therefore carry M6 pairs of their own at
+half the core's pitch, the first 0.3 um inside the south edge, joined to the
+core's M7 pair that crosses each of them. They take the place of the core's
+M6 over the memories, 7 pairs instead of 3 in the 33.6 um height, and stop
+1.4 um short of the west edge, where the pins are. The 66 signal wires that
+crossed ``u_record_mem0`` on M6 in release-3 still have over 400 tracks. A
+record memory must lie under an M7 pair of the core, or the grid check of
+the power grid step finds its straps unconnected. The track memory keeps
+the core's M6, since the group 1 bank slices' wires pass it on M6.
 
 The drop depends on how a macro's current enters its pins. The fake macros
 have no internal grid, and our grid analysis spreads each macro's current

@@ -57,16 +57,27 @@ add_pdn_connect -grid macros -layers {M4 M5}
 
 # Register files
 # A register file is 8.36 um wide, so it gets a single M5 pair of the core's, and its whole
-# current goes through one strap (18 vias on the track memory). Their own grid puts pairs at a
+# current goes through one strap (18 vias on the track memory). Their own grids put pairs at a
 # third of the core's pitch over them, the first 1.5 um from the west edge, where the signal pins
 # are. Without a halo, the core's straps beside them keep their vias down to the rails.
 lassign $strap(M5) width spacing pitch
-define_pdn_grid -name register_files -macro -cells {fakeregfile_64x64 fakeregfile_128x64} \
-  -voltage_domains CORE -halo 0
-add_pdn_stripe -grid register_files -layer M5 -width $width -spacing $spacing -pitch [expr {$pitch / 3.0}] \
-  -offset 1.5
-add_pdn_connect -grid register_files -layers {M4 M5}
-add_pdn_connect -grid register_files -layers {M5 M6}
+foreach {grid cell} {track_memory fakeregfile_64x64 record_memories fakeregfile_128x64} {
+  define_pdn_grid -name $grid -macro -cells $cell -voltage_domains CORE -halo 0
+  add_pdn_stripe -grid $grid -layer M5 -width $width -spacing $spacing -pitch [expr {$pitch / 3.0}] -offset 1.5
+  add_pdn_connect -grid $grid -layers {M4 M5}
+  add_pdn_connect -grid $grid -layers {M5 M6}
+}
+
+# Record memories
+# On the core's M6 pitch the south 10 um of u_record_mem0 hung from the next M6 strap on its thin
+# M5 straps alone. Their grid therefore has M6 pairs of its own at half the core's pitch, the
+# first 0.3 um inside the south edge, joined to the core's M7 above. These replace the core's M6
+# over the memory, so each record memory must lie under an M7 pair of the core, or the grid check
+# below finds its straps unconnected.
+lassign $strap(M6) width spacing pitch
+add_pdn_stripe -grid record_memories -layer M6 -width $width -spacing $spacing -pitch [expr {$pitch / 2.0}] \
+  -offset 0.3
+add_pdn_connect -grid record_memories -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
 
