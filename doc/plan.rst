@@ -133,10 +133,20 @@ Record writer
 At the copy-out edge the record writer saturates the lanes' sums, adds the two
 halves' weighted sums and keeps the results with the tracks' identifiers and
 tags. It then sends two beats per valid lane, lane 0 first. Beats pass through
-an in-order FIFO built from the two 128x64 register files (the low and high
-halves of a beat). A beat bypasses the memory only while the memory is empty.
-Memory reads are issued one cycle ahead into a two-entry output stage, so
-stored beats also leave at one per cycle.
+an in-order FIFO: the output register, a three-entry stage and the two 128x64
+register files (the low and high halves of a beat). A beat bypasses the memory
+while the memory is empty and the stage has room.
+
+The memories' reads and writes are decided from registered state alone, so
+``rec_ready`` reaches only the output register, the stage's read pointer and
+the counts. A beat is written to the memory when the memory already holds one
+or when the stage and a read in flight fill all three entries. A read is issued
+while fewer than three beats are staged or arriving. A read takes two edges to
+reach the stage, and while the memory holds beats the stage and the read in
+flight always hold two or more, so the output register never waits on the
+memory. A beat read out in the same cycle as a new beat is produced, and the
+stage takes both. With ``rec_ready`` high no beat enters the memory, so a
+batch's beats leave on consecutive edges as the schedule below gives them.
 
 Pipeline and schedule
 ---------------------
@@ -393,8 +403,73 @@ header registers, the record output stage and the configuration registers.
 Every gate takes ``scan_en`` as its test enable. The macros' own clocks are
 gated by their access enables, so an idle bank draws no clock power.
 
-The table counts flops of the synthesized netlist at five lanes (the project's
-gating check, ``make check-gating``).
+Control state that changes only on an event has a gate of its own, enabled by
+that event in the same cycle, so it sees exactly the edges at which it can
+change and keeps its timing cycle for cycle. Each enable includes the unit's
+registered reset, so the synchronous reset still takes effect.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Registers
+     - Enable
+   * - configuration registers
+     - each event counter (16 flops)
+     - its increment while below the maximum, a counter clear, reset
+   * - configuration registers
+     - captured request (38)
+     - synchronized request seen while idle
+   * - configuration registers
+     - request sequence and ``done`` (4)
+     - synchronized request, or any state but idle, reset
+   * - configuration registers
+     - read data (32)
+     - a read performed, reset
+   * - register port
+     - ``reg_rdata`` (32)
+     - acknowledge rising, reset
+   * - register port
+     - held request (38)
+     - a new request seen
+   * - bank slice
+     - ``threshold_valid``, ``write_valid``, ``read_sampled``
+     - a commit or a read launch, or one of the three set, reset
+   * - bin writer
+     - stream rows and tiles (18)
+     - an event start or an accepted beat, reset
+   * - bin writer
+     - event state and tag (19)
+     - an event start or close, a framing error, a tile commit, reset
+   * - bin writer
+     - commit pipeline, commit address, written half and tag (23)
+     - a tile commit, or one in the pipeline, reset
+   * - bank scheduler
+     - half tags (16)
+     - an event written
+   * - bank scheduler
+     - halves and batch state (19)
+     - an event written or finished, a bin drop, a batch load, the pending
+       set's enable, spacing left, reset
+   * - bank scheduler
+     - read tile and address (15)
+     - shares the pending set's gate
+   * - track store
+     - input filter state, input tag and write pointer (23)
+     - a registered input word, reset
+   * - track store
+     - fetcher state, read, issued and consumed pointers, fetch tag (38)
+     - a read issued or examined, a batch load or a track drop, reset
+
+The scheduler's tile search is too deep to feed a gate's enable, so its
+launch is not used as one. The pending set's registered enable already covers
+every launch, because the pending set itself changes at each launch, and the
+batch state and read address rely on that. The RTL flags a launch while that
+enable is low.
+
+The table counts flops of the synthesized netlist of commit 18367f3 at five
+lanes, which adds the record writer's own gates to run event-gating-b (the
+project's gating check, ``make check-gating``).
 
 .. list-table::
    :header-rows: 1
@@ -409,43 +484,47 @@ gating check, ``make check-gating``).
      - 99.8%
    * - bank slices (18)
      - 7,002
-     - 72
-     - 99.0%
+     - 18
+     - 99.7%
    * - record writer
-     - 1,861
-     - 65
-     - 96.5%
+     - 1,993
+     - 10
+     - 99.5%
    * - window and claim unit
      - 1,664
      - 3
      - 99.8%
    * - configuration registers
      - 998
-     - 206
-     - 79.4%
+     - 4
+     - 99.6%
    * - bin writer
      - 694
-     - 100
-     - 85.6%
+     - 40
+     - 94.2%
    * - track store
      - 311
-     - 67
-     - 78.5%
+     - 6
+     - 98.1%
    * - bank scheduler
      - 187
-     - 59
-     - 68.4%
+     - 9
+     - 95.2%
    * - register port and reset synchronizers
      - 79
-     - 79
-     - 0%
+     - 9
+     - 88.6%
    * - total
-     - 23,586
-     - 671
-     - 97.2%
+     - 23,718
+     - 119
+     - 99.5%
 
-The ungated flops are control state that must see every edge (stream modes,
-pointers, counters, valid bits and the reset distribution registers).
+The ungated flops are the reset distribution registers and the synchronizers,
+the enables that other gates load a cycle ahead, and registers that take a
+port or a pulse at every edge: the bin writer's stream modes, ready and view
+registers and its commit and error strobes, the scheduler's load, drop and
+read strobes, the track store's ready, input valid and error strobes, and the
+lane stages' valid bits.
 
 Configuration
 -------------
