@@ -637,6 +637,11 @@ project writes it and into ``tests/fixtures/`` if it comes from elsewhere.
    * - One bump per rail (``check-ir-bad``)
      - A copy of those feed points that keeps one bump of each rail, made by
        the make target.
+   * - Power breakdown, and the track store left out (``power-breakdown``,
+       ``power-breakdown-bad``)
+     - The activity of the last idle power check and the final database. The
+       bad run leaves the track store out of the unit map by an option of
+       ``scripts/power_breakdown.py``.
    * - Clocks, and the shift cut removed (``check-clocks``, ``check-clocks-bad``)
      - The final database, and a copy of ``constraints/shift.sdc`` without
        the cut at the test clock muxes, made by the make target.
