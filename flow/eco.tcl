@@ -41,20 +41,21 @@ foreach inst [$block getInsts] {
 }
 
 # Margins, in ps
-# The layout keeps 5 ps of hold at the sign-off in every mode and corner, and the sign-off asks
-# 9.5 ps of functional setup at SS. On the sign-off's parasitics this timer still reads some hold
-# ends up to 1.1 ps better than the sign-off does (macro pins) and the worst setup end 1 ps
-# better, so the repair works to 1 ps more of each. Paths from input ports count from the register
-# nearest the mean clock arrival, which this session picks once for both corners and the sign-off
-# at each corner, and the reset synchronizers' removal in shift read 3.3 ps better than at the
-# sign-off. Ends whose worst hold path starts at a port therefore work to 9 ps.
+# The layout keeps 5 ps of hold at the sign-off in every mode and corner, and 25 ps of functional
+# setup at SS on every end, well over the 9.5 ps that the sign-off asks. On the sign-off's
+# parasitics this timer still reads some hold ends up to 1.1 ps better than the sign-off does
+# (macro pins) and the worst setup end 1 ps better, so the repair works to 1 ps more of each.
+# Paths from input ports count from the register nearest the mean clock arrival, which this
+# session picks once for both corners and the sign-off at each corner, and the reset
+# synchronizers' removal in shift read 3.3 ps better than at the sign-off. Ends whose worst hold
+# path starts at a port therefore work to 9 ps.
 # Hold repair runs in the functional round alone and mends misses only (eco_hold_margin), since
 # at any margin from 0 up it also pads some 2,200 ends that meet hold. In the test rounds it
 # cannot see functional setup, and there it resized cells on a path from rec_ready that then
 # missed functional setup by 7.6 ps. The buffers below take every end that is left to its margin.
 set hold_margin 6.0
 set port_hold_margin 9.0
-set setup_margin 10.5
+set setup_margin 26.0
 
 # Edits
 # Setup is repaired in functional mode alone, since the test modes run at 10 ns and what misses
