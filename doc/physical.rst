@@ -214,7 +214,7 @@ Power grid
      - 0.12
      - 1.8
    * - M6
-     - horizontal straps
+     - horizontal straps, and one more pair along the core's south edge
      - 0.288
      - 10.8
    * - M6 over the record memories
@@ -227,11 +227,11 @@ Power grid
      - 10.8
    * - M8
      - horizontal mesh
-     - 1.6
+     - 2.0
      - 6.25
    * - M9
      - vertical mesh, fed by the bumps
-     - 1.6
+     - 2.0
      - 6.25
 
 A pair is one VDD and one VSS strap. Bumps stand on a 50 um grid centred on
@@ -280,12 +280,18 @@ collects and its resistance per micron:
      - 0.1 mV
 
 The top mesh does most of the work. M9 is thin (0.4 ohm a square), and each
-rail has its straps at a quarter of the width (1.6 um in 6.25 um), so it acts
-as a sheet of 1.56 ohm a square in each direction. A bump feeds the 6,000 um2
-around it, about 13 mA. Spreading from a 16 um pad to the 44 um radius of
-that area drops I Rs (ln(b/a) - 1/2) / 2 pi, about 3.8 mV. The whole stack
-then drops about 5.3 mV, a third of the limit, which leaves room for the
-denser current under the macros and at the clock root. A solve of an earlier
+rail has its straps at 2.0 um in every 6.25 um, so it acts as a sheet of
+1.25 ohm a square in each direction. A bump feeds the 6,000 um2 around it,
+about 13 mA. Spreading from a 16 um pad to the 44 um radius of that area
+drops I Rs (ln(b/a) - 1/2) / 2 pi, about 3.1 mV. The whole stack then drops
+about 4.6 mV, under a third of the limit, which leaves room for the denser
+current under the macros and at the clock root. The straps were 1.6 um wide
+(1.56 ohm a square) until the corner banks read over 3% with their current
+spread along their pins. 2.0 um is the widest M8 that the kit allows, and
+straps over 1 um wide need 1 um to their neighbours, so a pair is 2.0,
+1.125 and 2.0 um with 1.125 um to the next. Width and spacing still add up
+to half the pitch, so the pairs' midpoints and the feed points are where
+they were. A solve of an earlier
 placement with the layout tool's grid analysis, at 0.7 V, 200 mW in all (an
 activity of 0.2 on every net, so about half again the planned load) and the
 macro powers above, gave 7 to 10 mV over most of the die. Its peaks, up to
@@ -322,6 +328,17 @@ record memory must lie under an M7 pair of the core, or the grid check of
 the power grid step finds its straps unconnected. The track memory keeps
 the core's M6, since the group 1 bank slices' wires pass it on M6.
 
+The corner banks are another case. ``u_bank_g1_p0`` sits in the south-west
+corner of the die, about 100 um from the nearest VSS bumps, and at full load
+14.1 of its 18.3 mV (3.28% with the current spread, run macro-drop-0) were
+already on the M8 and M9 mesh above it, mostly the south bank row's own
+current. Of the 4.2 mV left, 2.1 mV lay on the M5 straps below the core's
+first M6 pair, which is 5.4 um above the core's south edge. The wider mesh
+above takes the first part down, and one more M6 pair along the core's
+south edge (0.2 um above it) the second. The north edge needs no such pair,
+since the last pair of the pitch lies within 2 um of it. Neither change
+touches the banks' M5 or their channels, and M8 and M9 carry no signals.
+
 The drop depends on how a macro's current enters its pins. The fake macros
 have no internal grid, and our grid analysis spreads each macro's current
 evenly along its M4 supply pins (a node every 0.243 um), while the
@@ -331,25 +348,37 @@ the limit and names the worst place of each. On release-3's layout the two
 differ by 5 to 9 mV at the worst macro, and by less than 0.7 mV at 99% of
 the standard cells.
 
-.. list-table:: Worst static drop at 1.25 times each mode's power, VDD / VSS (%), limit 3
+.. list-table:: Worst static drop at 1.25 times each mode's power, pins joined / current spread (%), limit 3
    :header-rows: 1
 
-   * - Mode (power)
-     - Run ir-signoff-2
-     - Run ir-regrid
-     - Run ir-rebuild
-   * - func (135.8 mW)
-     - 2.22 / 2.21
-     - 2.13 / 2.21
-     - 2.13 / 2.21
-   * - shift (89.6 mW)
-     - 2.21 / 2.12
-     - 1.46 / 1.52
-     - 1.46 / 1.52
-   * - capture (142.9 mW)
-     - **3.59 / 3.45**
-     - 2.28 / 2.30
-     - 2.28 / 2.30
+   * - Mode, rail
+     - Release-3
+     - Run macro-drop-2
+   * - func, VDD
+     - 2.13 / 2.99
+     - 1.77 / 2.45
+   * - func, VSS
+     - 2.20 / **3.27**
+     - 2.00 / 2.52
+   * - shift, VDD
+     - 1.46 / 2.26
+     - 1.23 / 1.72
+   * - shift, VSS
+     - 1.52 / 2.30
+     - 1.27 / 1.78
+   * - capture, VDD
+     - 2.28 / **3.76**
+     - 1.88 / 2.13
+   * - capture, VSS
+     - 2.30 / 2.84
+     - 1.72 / 2.20
+
+Run macro-drop-2 has the grid above and the RTL with the cone lanes' stage
+gating, whose standard cells draw 20.8 mW at full load against 29.4 mW in
+release-3, so part of its functional gain is the RTL's. On release-3's own
+layout the grid alone brings func VSS to 2.79% and capture VDD to 2.34%
+with the current spread (run record "Drop at the macros under both
+models").
 
 Functional power is the full-load workload's activity (standard cells
 30.1 mW) with each macro at its Liberty power plus the estimate of the

@@ -42,6 +42,14 @@ foreach layer {M5 M6 M7 M8 M9} {
   }
   add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
 }
+
+# South edge pair
+# The first M6 pair of the pitch lies 5.4 um above the core's south edge, and below it the south
+# banks' pins hang on the thin M5 straps alone. One more pair runs along that edge. The north edge
+# has its last pair within 2 um already.
+lassign $strap(M6) width spacing pitch
+add_pdn_stripe -grid core -layer M6 -width $width -spacing $spacing -pitch $pitch -offset 0.2 -number_of_straps 1
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

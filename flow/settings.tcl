@@ -62,8 +62,10 @@ set rail_width 0.018
 set strap(M5) {0.12 0.072 5.4}
 set strap(M6) {0.288 0.096 10.8}
 set strap(M7) {0.544 0.128 10.8}
-set strap(M8) {1.6 1.525 6.25}
-set strap(M9) {1.6 1.525 6.25}
+# M8 and M9 are 2 um wide, the most that the kit allows on M8, and straps over 1 um wide need 1 um
+# to the next. Width and spacing add up to half the pitch, so the feed points stay where they were.
+set strap(M8) {2.0 1.125 6.25}
+set strap(M9) {2.0 1.125 6.25}
 set bump_pitch 50.0
 set bump_pad 16.0
 
