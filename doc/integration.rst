@@ -649,8 +649,8 @@ Known weaknesses and open items
      - 69 mW for the 21 macros by the planning estimates, 107.7 mW in the sign-off's power analysis; neither rests on a measured memory
      - signoff-2
    * - Drop at the macros
-     - the fake macros do not model how current enters their pins; with it spread evenly over the pins' vias instead of joined, a corner bank reads 3.28% at full load and the record memories 3.77% in capture
-     - ir-rebuild
+     - the fake macros do not model how current enters their pins. With it spread evenly along the pins instead of joined, release-3's layout reads 3.27% at a corner bank at full load and 3.76% at a record memory in capture (power derived from shift). The strengthened grid holds every mode within 2.52% under both models, but no release has it yet
+     - release-3, macro-drop-2
    * - Single extraction
      - SS, TT and FF share one SPEF, since the kit has one rule set
      - handoff-1

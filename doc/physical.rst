@@ -316,13 +316,14 @@ track memory's VDD and 176 on each record memory's.
 Those M5 straps end at the memory's outline and reach the core's M6 only
 where it crosses the memory. On the core's pitch the south 10.3 um of
 ``u_record_mem0`` lay below its lowest M6 crossing, so a third of its current
-ran down thin M5 straps fed from one end. In capture, with the current spread
-along the pins, that alone took 8.8 of its 21.1 mV (3.77%, run
-macro-drop-0). The record memories therefore carry M6 pairs of their own at
-half the core's pitch, the first 0.3 um inside the south edge, joined to the
-core's M7 pair that crosses each of them. They take the place of the core's
-M6 over the memories, 7 pairs instead of 3 in the 33.6 um height, and stop
-1.4 um short of the west edge, where the pins are. The 66 signal wires that
+ran down thin M5 straps fed from one end. In capture (power derived from
+shift), with the current spread along the pins, that alone took 8.8 of its
+21.1 mV (3.77%, run macro-drop-0). The record memories therefore carry M6
+pairs of their own at half the core's pitch, the first 0.3 um inside the
+south edge, joined to the core's M7 pair that crosses each of them. They
+take the place of the core's M6 over the memories, 7 pairs instead of 3 in
+the 33.6 um height, and stop 1.4 um short of the west edge, where the pins
+are. The 66 signal wires that
 crossed ``u_record_mem0`` on M6 in release-3 still have over 400 tracks. A
 record memory must lie under an M7 pair of the core, or the grid check of
 the power grid step finds its straps unconnected. The track memory keeps
@@ -366,10 +367,10 @@ the standard cells.
    * - shift, VSS
      - 1.52 / 2.30
      - 1.27 / 1.78
-   * - capture, VDD
+   * - capture, VDD (power derived from shift)
      - 2.28 / **3.76**
      - 1.88 / 2.13
-   * - capture, VSS
+   * - capture, VSS (power derived from shift)
      - 2.30 / 2.84
      - 1.72 / 2.20
 
@@ -377,7 +378,7 @@ Run macro-drop-2 has the grid above and the RTL with the cone lanes' stage
 gating, whose standard cells draw 20.8 mW at full load against 29.4 mW in
 release-3, so part of its functional gain is the RTL's. On release-3's own
 layout the grid alone brings func VSS to 2.79% and capture VDD to 2.34%
-with the current spread (run record "Drop at the macros under both
+(power derived from shift) with the current spread (run record "Drop at the macros under both
 models").
 
 Functional power is the full-load workload's activity (standard cells

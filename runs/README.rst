@@ -505,6 +505,36 @@ Records of the deciding runs are beside this file.
      - 0
      - 14,594
      - event gating
+   * - macro-drop-0
+     - 5
+     - ECO and drop checks; release-3's grid with ``rec_ready`` off the record memories' enables
+     - -207.7
+     - -207.7
+     - +2.6
+     -
+     - 0
+     - 14,819
+     - macro drop
+   * - macro-drop-1
+     - 5
+     - ECO and drop checks; the record memories' own M6, with the record writer's gates
+     - +37.5
+     - 0
+     - +2.7
+     -
+     - 0
+     - 14,651
+     - macro drop
+   * - macro-drop-2
+     - 5
+     - ECO and drop checks; the 2 um top mesh and the south edge M6 pair as well, with the cone lanes' gating
+     - +13.1
+     - 0
+     - +5.6
+     -
+     - 0
+     - 14,593
+     - macro drop
 
 From signoff-1 on, slack is the sign-off's (its own extraction) where the
 column says so, and the layout has the frozen outline.
