@@ -36,22 +36,11 @@ report_worst_slack -min -digits 1
 global_route -start_incremental
 repair_design
 repair_timing -setup
-
-# The bank SRAMs' write data is left to the ECO, which pads it on extracted parasitics. Repaired
-# here, 61 of its 149 buffered ends kept 30 to 44 ps of hold at FF once extracted, most of them
-# at u_bank_g1_p1, whose clock the global routes put 18 ps late.
-set bank_write_data {}
-foreach sram [get_cells -filter "ref_name == $bank_sram_master" *] {
-  lappend bank_write_data {*}[get_pins [get_full_name $sram]/wd_in*]
-}
-set_false_path -hold -to $bank_write_data
-
 unset_case_analysis [get_ports scan_en]
 unset_path_exceptions -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
 unset_path_exceptions -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
 repair_timing -hold -hold_margin $route_hold_margin
 set_case_analysis 0 [get_ports scan_en]
-unset_path_exceptions -hold -to $bank_write_data
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
 detailed_placement

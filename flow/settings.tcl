@@ -110,7 +110,6 @@ set test_clock_gain 1.0
 set global_route_adjustment 0.25
 set global_route_iterations 100
 set route_hold_margin 5.0
-set bank_sram_master fakeram_256x128
 
 # Fill and stream
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
