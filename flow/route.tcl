@@ -36,11 +36,20 @@ report_worst_slack -min -digits 1
 global_route -start_incremental
 repair_design
 repair_timing -setup
+
+# The bin streams' data is left to the ECO, which pads it on extracted parasitics. It goes
+# straight into the bin writer's edge registers, whose gated clock comes about 30 ps after the
+# mean arrival that the input delays count from, and a repair here left 54 ps of hold at FF
+# behind nine buffers where four would do.
+set stream_data [get_ports {bin0_data* bin1_data*}]
+set_false_path -hold -from $stream_data
+
 unset_case_analysis [get_ports scan_en]
 unset_path_exceptions -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
 unset_path_exceptions -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
 repair_timing -hold -hold_margin $route_hold_margin
 set_case_analysis 0 [get_ports scan_en]
+unset_path_exceptions -hold -from $stream_data
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
 detailed_placement
