@@ -369,8 +369,8 @@ root mux first set reg_clk's mean to core_clk's, then each branch's test
 clock input takes delay stages, chosen among six buffers for the least error
 at the worse corner, until its capture mean lies that offset after its
 functional mean at SS and FF. Every capture path between groups then has
-the clock skew of its functional twin, whose hold the tree stage's repair
-meets. The functional clocks do not pass these stages, and the stages and
+the clock skew of its functional twin, whose hold the repair after global
+routing meets. The functional clocks do not pass these stages, and the stages and
 the capture clock's buffers and nets are kept from the repair. On the
 routed layout the capture-minus-functional offsets of the four groups lie
 within 2.5 ps at SS and 1.5 ps at FF (runs/2026-12-21-capture-clock-shape.rst).
@@ -426,6 +426,33 @@ The eight flops of the reset and crossing synchronizers have an asynchronous
 reset, which no scan flop has, and stay plain. SE goes to scan_en, which
 placement buffers into a tree. SI is tied low, one tie cell per flop, until
 the chains are stitched by location after a first global placement.
+
+Each group's flops are split by location into eight compact parts of equal
+size, one per chain, and each part is ordered as a serpentine. Within a part
+the flops of one clock gate then follow one another, in the serpentine's
+order, and the gates come in the order of their flops' mean place along it.
+A link between two gates carries the skew between their subtrees, which
+hold repair must pad, while a link inside one gate almost never needs a
+buffer: on the release-3 layout 6,077 of the 8,625 links between gates had
+hold buffers, and 64 of the 14,749 links inside a gate. With the gates kept
+together a chain crosses between gates about 13 times
+(runs/2026-12-22-hold-recovery.rst). No chain starts at a register port
+flop, since scan_in counts from core_clk and its link into a reg_clk flop
+falls under the crossing bound of one core period.
+
+Hold repair
+-----------
+
+Hold is repaired on routed parasitics only. The tree stage repairs setup
+alone, because placement estimates put the macros' long clock wires at about
+twice their routed delay. The routing stage repairs hold on the global
+routes' parasitics to 5 ps, with scan_en free so that shift paths are
+covered. The bin streams' data is left out there: it runs straight into the
+bin writer's edge registers, whose gated clock comes about 30 ps after the
+mean arrival that the input delays count from, and the repair on global
+routes gave those paths about twice the delay they need. The ECO then works
+on extraction to 6 ps (9 ps on paths from input ports) in every mode, which
+leaves at least 5 ps at the sign-off, and pads the stream data there.
 
 Placement
 ---------

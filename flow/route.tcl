@@ -30,13 +30,14 @@ global_route -congestion_iterations $global_route_iterations -congestion_report_
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-# Hold is repaired here first, on the global routes' parasitics. It also covers the test modes, in
-# which one clock reaches the core and the register port and the scan chains shift, so scan_en is
-# left free and the crossings between core_clk and reg_clk keep their hold checks for it alone.
 global_route -start_incremental
 repair_design
 repair_timing -setup
 
+# Hold repair
+# This is the first hold repair, on the global routes' parasitics. It also covers the test modes,
+# in which one clock reaches the core and the register port and the scan chains shift, so scan_en
+# is left free and the crossings between core_clk and reg_clk keep their hold checks for it alone.
 # The bin streams' data is left to the ECO, which pads it on extracted parasitics. It goes
 # straight into the bin writer's edge registers, whose gated clock comes about 30 ps after the
 # mean arrival that the input delays count from, and a repair here left 54 ps of hold at FF
