@@ -210,7 +210,7 @@ check-route: $(BUILD)/$(LAST)/$(TOP).odb $(BUILD)/$(LAST)/$(TOP).def $(BUILD)/$(
 	    $(LAYOUT) scripts/check_route.tcl > $(CHECKS)/route/$$mode.constraints.log 2>&1 & \
 	  for corner in SS FF; do \
 	    PART=timing TIMING_CHECKS=slack MODE=$$mode CORNER=$$corner DEF=$(BUILD)/$(LAST)/$(TOP).def \
-	      SPEF=$(BUILD)/$(LAST)/$(TOP).spef PENDING=signoff/pending \
+	      SPEF=$(BUILD)/$(LAST)/$(TOP).spef PENDING=signoff/pending LIBERTY_COPIES=$(CHECKS)/route/liberty/$$mode.$$corner \
 	      $(TIMING) scripts/check_route.tcl > $(CHECKS)/route/$$mode.$$corner.log 2>&1 & \
 	  done; \
 	done; \
@@ -421,8 +421,9 @@ $(SHIFT_CHECK)/pins.saif: $(NETLIST_$(POWER_STAGE)) $(SCAN_CHAINS) scripts/scan_
 
 # Static drop per rail in each mode, at 1.25 times the mode's power
 # Functional mode takes the full-load workload's activity, shift and capture the scan shift's
-# (capture with its switching power on a quarter of the period). Each mode writes ir.log,
-# report.txt and map.png into $(IR_CHECK)/<mode>, and every mode runs even after a failure.
+# (capture with its switching power on a quarter of the period). Each rail is judged twice, with
+# each macro's supply pins joined and with its current spread evenly along them. Each mode writes
+# ir.log, report.txt and map.png into $(IR_CHECK)/<mode>, and every mode runs even after a failure.
 IR_MODES := func shift capture
 IR_CHECK = $(CHECKS)/ir
 IR_SOURCES := $(POWER_SOURCES)
@@ -454,7 +455,7 @@ check-ir-%:
 	test $$status -eq 0
 
 # The functional check on a copy of the feed points that keeps one bump of each rail, which must
-# fail on both rails
+# fail on both rails under both macro models
 check-ir-bad: $(IR_SAIF_func)
 	mkdir -p $(CHECKS)/ir_bad
 	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
@@ -463,6 +464,9 @@ check-ir-bad: $(IR_SAIF_func)
 	if $(MAKE) check-ir-func IR_CHECK=$(CHECKS)/ir_bad IR_SOURCES=$(CHECKS)/ir_bad/power_sources.toml \
 	  > $(CHECKS)/ir_bad/check.log 2>&1; then exit 1; fi
 	grep -q '^ir func: 12 feed points for VDD' $(CHECKS)/ir_bad/check.log
+	for line in 'VDD joined' 'VDD spread' 'VSS joined' 'VSS spread'; do \
+	  grep -q "^ir func: $$line: worst .*, fail; at " $(CHECKS)/ir_bad/check.log; \
+	done
 	grep -q '^ir func: fail on VDD VSS' $(CHECKS)/ir_bad/check.log
 
 # Utilization, insertion delay and skew per clock and scan group, at both corners
@@ -568,12 +572,14 @@ signoff: $(BUILD)/$(LAST)/$(TOP).def $(BUILD)/$(LAST)/$(TOP).gds
 	test $$status -eq 0
 
 # Release: from a clean checkout, the layout and the hand-off set first (its manifest named after
-# the release run), then the sign-off command with its release bars (every check, nothing open)
-# beside every own check, and the run's worst paths. All run even if one fails.
+# the release run, its timing sessions side by side), then the sign-off command with its release
+# bars (every check, nothing open) beside every own check, the run's worst paths, and the hand-off
+# timing against the run's. All run even if one fails.
 RELEASE_RUN := release-3
 
 release: $(BUILD)/$(LAST)/$(TOP).def $(BUILD)/$(LAST)/$(TOP).gds
 	rm -f $(HANDOFF)/MANIFEST
+	$(MAKE) -j $(TIMING_JOBS) timing-reports
 	$(MAKE) handoff HANDOFF_RUN=$(RELEASE_RUN)
 	status=0; \
 	$(MAKE) own-checks HANDOFF_RUN=$(RELEASE_RUN) > $(BUILD)/own-checks.log 2>&1 & checks=$$!; \
@@ -581,6 +587,7 @@ release: $(BUILD)/$(LAST)/$(TOP).def $(BUILD)/$(LAST)/$(TOP).gds
 	wait $$checks || status=1; \
 	grep '^own-checks:' $(BUILD)/own-checks.log || status=1; \
 	$(MAKE) worst-paths || status=1; \
+	$(MAKE) compare-handoff-timing || status=1; \
 	test $$status -eq 0
 
 # Hand-off set
@@ -592,7 +599,7 @@ release: $(BUILD)/$(LAST)/$(TOP).def $(BUILD)/$(LAST)/$(TOP).gds
 # makes it (as the drop reports have below), and HANDOFF_IR_GENERATOR names the script
 # that writes them. They are copied below ir/ by their path under build/checks, less a leading
 # ir/, so that build/checks/ir/func/report.txt becomes ir/func/report.txt.
-.PHONY: handoff
+.PHONY: handoff timing-reports
 
 HANDOFF := $(BUILD)/handoff
 HANDOFF_RUN := unnamed
@@ -602,15 +609,48 @@ HANDOFF_IR = $(foreach mode,$(IR_MODES),$(addprefix $(IR_CHECK)/$(mode)/,report.
 HANDOFF_IR_GENERATOR := scripts/check_ir.tcl
 
 TIMING_REPORTS := $(BUILD)/timing
+TIMING_JOBS := 9
 TIMING_SUMMARIES := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(TIMING_REPORTS)/$(mode)/$(corner)/summary.txt))
 CHAIN_DESCRIPTION := $(BUILD)/chains/$(TOP)_scan_chains.txt
 
-# One session for each mode and corner
-$(TIMING_REPORTS)/%/summary.txt: $(BUILD)/$(LAST)/$(TOP).odb $(BUILD)/$(LAST)/$(TOP).spef flow/timing_reports.tcl \
+# One session for each mode and corner, in the routed-design check's timer on the DEF and the
+# extraction's SPEF, so that the reports read the sign-off's slack. make -j runs them side by side.
+$(TIMING_REPORTS)/%/summary.txt: $(BUILD)/$(LAST)/$(TOP).def $(BUILD)/$(LAST)/$(TOP).spef flow/timing_reports.tcl \
   $(CONSTRAINTS) constraints/shift.sdc constraints/capture.sdc $(SETTINGS)
 	mkdir -p $(@D)
-	IN=$(BUILD)/$(LAST)/$(TOP).odb SPEF=$(BUILD)/$(LAST)/$(TOP).spef MODE=$(firstword $(subst /, ,$*)) \
-	  CORNER=$(lastword $(subst /, ,$*)) OUT=$(@D) $(LAYOUT) flow/timing_reports.tcl 2>&1 | tee $(@D)/timing.log
+	DEF=$(BUILD)/$(LAST)/$(TOP).def SPEF=$(BUILD)/$(LAST)/$(TOP).spef MODE=$(firstword $(subst /, ,$*)) \
+	  CORNER=$(lastword $(subst /, ,$*)) OUT=$(@D) $(TIMING) flow/timing_reports.tcl 2>&1 | tee $(@D)/timing.log
+
+timing-reports: $(TIMING_SUMMARIES)
+
+# Worst setup and hold slack of every mode and corner of the timing reports against those of the
+# sign-off run in SIGNOFF_OUT, which must have judged the same layout; 0.5 ps apart at most.
+# compare-handoff-timing-bad runs it on a copy whose capture hold at FF reads 1 ps better and
+# which lacks the shift summary at TT, and must fail on exactly those two.
+.PHONY: compare-handoff-timing compare-handoff-timing-bad
+
+HANDOFF_TIMING_BAD := $(BUILD)/handoff_timing_bad
+
+compare-handoff-timing: $(TIMING_SUMMARIES)
+	mkdir -p $(CHECKS)
+	python3 scripts/compare_handoff_timing.py --reports $(TIMING_REPORTS) --signoff $(SIGNOFF_OUT) \
+	  | tee $(CHECKS)/handoff_timing.txt
+
+compare-handoff-timing-bad: $(TIMING_SUMMARIES)
+	rm -rf $(HANDOFF_TIMING_BAD)
+	for summary in $(TIMING_SUMMARIES); do \
+	  copy=$(HANDOFF_TIMING_BAD)/$${summary#$(TIMING_REPORTS)/}; \
+	  mkdir -p $$(dirname $$copy); cp $$summary $$copy; \
+	done
+	awk '$$1 == "all" && $$2 == "hold" { $$3 = sprintf("%.1f", $$3 + 1.0) } { print }' \
+	  $(TIMING_REPORTS)/capture/FF/summary.txt > $(HANDOFF_TIMING_BAD)/capture/FF/summary.txt
+	rm $(HANDOFF_TIMING_BAD)/shift/TT/summary.txt
+	if python3 scripts/compare_handoff_timing.py --reports $(HANDOFF_TIMING_BAD) --signoff $(SIGNOFF_OUT) \
+	  > $(HANDOFF_TIMING_BAD)/report.txt 2>&1; then exit 1; fi
+	cat $(HANDOFF_TIMING_BAD)/report.txt
+	test $$(grep -c '^FAIL' $(HANDOFF_TIMING_BAD)/report.txt) -eq 2
+	grep -q '^FAIL: capture FF hold: hand-off ' $(HANDOFF_TIMING_BAD)/report.txt
+	grep -q '^FAIL: shift TT: cannot read .*shift/TT/summary.txt' $(HANDOFF_TIMING_BAD)/report.txt
 
 $(CHAIN_DESCRIPTION): $(BUILD)/$(LAST)/$(TOP).v $(SCAN_CHAINS) scripts/scan_chains.py
 	python3 scripts/scan_chains.py --netlist $< --stitched $(SCAN_CHAINS) --out $@
