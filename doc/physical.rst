@@ -455,7 +455,7 @@ A link between two gates carries the skew between their subtrees, which
 hold repair must pad, while a link inside one gate almost never needs a
 buffer: on the release-3 layout 6,077 of the 8,625 links between gates had
 hold buffers, and 64 of the 14,749 links inside a gate. With the gates kept
-together a chain crosses between gates about 13 times
+together a chain crosses between gates about 15 times
 (runs/2026-12-22-hold-recovery.rst). No chain starts at a register port
 flop, since scan_in counts from core_clk and its link into a reg_clk flop
 falls under the crossing bound of one core period.

@@ -505,6 +505,96 @@ Records of the deciding runs are beside this file.
      - 0
      - 14,594
      - event gating
+   * - hold-base
+     - 5
+     - committed flow on the RTL with the record memories' enables off ``rec_ready``, ``make eco``
+     - -207.7 (sign-off timer)
+     -
+     - +2.6 (capture, FF)
+     -
+     - 0
+     -
+     - hold recovery
+   * - hold-route
+     - 5
+     - hold repaired on routed parasitics only, same placement; 10,288 hold buffers
+     - -201.2 (sign-off timer)
+     -
+     - +3.1 (capture, FF)
+     -
+     - 0
+     -
+     - hold recovery
+   * - hold-chains
+     - 5
+     - and scan chains kept by clock gate; 6,455 hold buffers
+     - +16.0 (sign-off timer)
+     -
+     - +5.9 (func and capture, FF)
+     -
+     - 0
+     -
+     - hold recovery
+   * - hold-bank
+     - 5
+     - and the bank SRAMs' write data left to the ECO; 6,428 hold buffers
+     - +16.5 (sign-off timer)
+     -
+     - +5.6 (func and capture, FF)
+     -
+     - 0
+     -
+     - hold recovery
+   * - hold-latest-bank
+     - 5
+     - the same on the record writer's gated RTL; 7,509 hold buffers, not taken
+     - +24.7 (sign-off timer)
+     -
+     - +0.3 (func and capture, FF)
+     -
+     - 0
+     -
+     - hold recovery
+   * - hold-latest
+     - 5
+     - routed hold repair and chains alone on that RTL; 7,479 hold buffers
+     - +23.8 (sign-off timer)
+     -
+     - +5.9 (capture, FF)
+     -
+     - 0
+     -
+     - hold recovery
+   * - hold-inputs
+     - 5
+     - and every input port left to the ECO; 6,434 hold buffers, not taken
+     - +12.5 (sign-off timer)
+     -
+     - +5.9 (capture, FF)
+     -
+     - 0
+     -
+     - hold recovery
+   * - hold-stream
+     - 5
+     - and the bin streams' data alone left to the ECO; 6,180 hold buffers
+     - +22.9 (sign-off timer)
+     -
+     - +6.1 (capture, FF)
+     -
+     - 0
+     -
+     - hold recovery
+   * - hold-merged
+     - 5
+     - the committed flow on the event-gated RTL; 6,176 hold buffers
+     - +23.8 (sign-off timer)
+     -
+     - +5.5 (capture, FF)
+     -
+     - 0
+     -
+     - hold recovery
 
 From signoff-1 on, slack is the sign-off's (its own extraction) where the
 column says so, and the layout has the frozen outline.
