@@ -30,28 +30,27 @@ global_route -congestion_iterations $global_route_iterations -congestion_report_
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-# Hold is repaired here first, on the global routes' parasitics. It also covers the test modes, in
-# which one clock reaches the core and the register port and the scan chains shift, so scan_en is
-# left free and the crossings between core_clk and reg_clk keep their hold checks for it alone.
 global_route -start_incremental
 repair_design
 repair_timing -setup
 
-# The bank SRAMs' write data is left to the ECO, which pads it on extracted parasitics. Repaired
-# here, 61 of its 149 buffered ends kept 30 to 44 ps of hold at FF once extracted, most of them
-# at u_bank_g1_p1, whose clock the global routes put 18 ps late.
-set bank_write_data {}
-foreach sram [get_cells -filter "ref_name == $bank_sram_master" *] {
-  lappend bank_write_data {*}[get_pins [get_full_name $sram]/wd_in*]
-}
-set_false_path -hold -to $bank_write_data
+# Hold repair
+# This is the first hold repair, on the global routes' parasitics. It also covers the test modes,
+# in which one clock reaches the core and the register port and the scan chains shift, so scan_en
+# is left free and the crossings between core_clk and reg_clk keep their hold checks for it alone.
+# The bin streams' data is left to the ECO, which pads it on extracted parasitics. It goes
+# straight into the bin writer's edge registers, whose gated clock comes about 30 ps after the
+# mean arrival that the input delays count from, and a repair here left 54 ps of hold at FF
+# behind nine buffers where four would do.
+set stream_data [get_ports {bin0_data* bin1_data*}]
+set_false_path -hold -from $stream_data
 
 unset_case_analysis [get_ports scan_en]
 unset_path_exceptions -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
 unset_path_exceptions -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
 repair_timing -hold -hold_margin $route_hold_margin
 set_case_analysis 0 [get_ports scan_en]
-unset_path_exceptions -hold -to $bank_write_data
+unset_path_exceptions -hold -from $stream_data
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
 detailed_placement
