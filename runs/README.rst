@@ -635,6 +635,76 @@ Records of the deciding runs are beside this file.
      - 0
      -
      - hold recovery
+   * - slack-b
+     - 5
+     - ECO; ``rec_ready`` off the record memories' enables, the record writer's gates and the register files' gates on their taps, timed by the sign-off's slack check alone
+     - +41.3 (sign-off timer)
+     - 0
+     - +5.9 (capture, FF)
+     -
+     - 0
+     -
+     - rec-ready
+   * - cts-leaf
+     - 5
+     - ECO and idle check; BUFx6f for every sink cluster, not kept (2,499 clock buffers, full load 29.784 mW)
+     - +27.4 (flow)
+     - 0
+     - +5.5 (FF)
+     -
+     - 0
+     -
+     - power recovery
+   * - power-c
+     - 5
+     - ECO and idle check; cone lanes clocked by owned bins (full load 21.843 mW, idle 3.308 mW)
+     -
+     -
+     - +6.1 (FF)
+     -
+     - 0
+     -
+     - power recovery
+   * - integrated-a
+     - 5
+     - every own check but the drop; lanes, event gating, hold recovery, scan groups rebalanced (6,304 hold buffers, full load 20.138 mW, idle 2.574 mW)
+     - +17.9 (routed-design check)
+     - 0
+     - +5.4 (func and capture, FF)
+     -
+     - 0
+     -
+     - power recovery
+   * - integrated-b
+     - 5
+     - every own check; ``rec_valid`` selected by ``rec_ready`` last, the first grid change; the drop check fails at a corner bank (func VSS 3.27% spread)
+     - +22.8 (routed-design check)
+     - 0
+     - +6.2 (capture, FF)
+     -
+     - 0
+     -
+     - power recovery
+   * - integrated-c
+     - 5
+     - ECO with 26 ps of setup margin on integrated-b
+     - +29.5 (routed-design check)
+     - 0
+     - +6.2 (capture, FF)
+     -
+     - 0
+     -
+     - power recovery
+   * - integrated-d
+     - 5
+     - every own check; the whole grid change and the bin streams' hold in the ECO (4,334 hold buffers, full load 20.187 mW, idle 2.896 mW, drop 2.52% at worst under both macro models)
+     - +25.9 (routed-design check)
+     - 0
+     - +5.3 (capture, FF)
+     -
+     - 0
+     - 14,177
+     - power recovery
 
 From signoff-1 on, slack is the sign-off's (its own extraction) where the
 column says so, and the layout has the frozen outline.
