@@ -122,28 +122,37 @@ d11b189, which adds the hold recovery and the scan group balance):
      - 20.815
      - 20.138
 
+Run integrated-d (commit 2102fa5) is the layout that went to the sign-off,
+with the grid change for the macros' drop and the last hold changes. Its
+trunk came out at 2.015 mW idle, so idle rose to 2.896 mW:
+
 .. list-table:: Against the aims
    :header-rows: 1
 
    * - Figure
      - release-3
      - integrated-a
+     - integrated-d
      - Aim
    * - full load
      - 29.257 mW
      - 20.138 mW (-31.2%)
+     - 20.187 mW (-31.0%)
      - 10% less
    * - idle
      - 3.880 mW
      - 2.574 mW (-33.7%)
+     - 2.896 mW (-25.4%)
      - 20% less
    * - idle share of full load
      - 13.26%
      - 12.78%
+     - 14.35%
      - at most 15%
    * - flops behind clock gates
      - 97.16%
      - 99.5% (119 of 23,718 ungated)
+     - 99.5%
      - at least 92%
 
 By unit, on integrated-a, the bank slices now draw 10.9 mW of the 20.1 mW at
@@ -153,11 +162,17 @@ from 1.92 to 0.97 mW with the hold recovery (runs/2026-12-22-hold-recovery.rst).
 What did not move
 -----------------
 
-The trunk above the root gates is the largest idle part, 1.34 to 1.64 mW
-from run to run. It drives every gate, and the gating work above added gates
-for it to reach (123 in release-3, 167 now). Its size moves by about
-0.3 mW between placements of the same RTL, more than any change we made to
-it, so we did not chase it with tree settings. Gates nearer the root
+The trunk above the root gates is the largest idle part, and it grew over
+the runs: 1.34 mW in release-3, 1.37 to 1.64 mW in the runs above and
+2.02 mW (246 cells) in integrated-d. It drives every gate, and the gating
+work added gates for it to reach (123 in release-3, 167 now), while the 119
+flops left ungated (reset registers in every bank slice, the lane halves'
+stage valid bits) are spread over the whole die, so 92 trunk cells now feed
+both gates and ungated flops, against 45 in release-3. Its size also moves by
+a few tenths of a mW between placements of the same RTL. This leaves idle at
+14.35% of full load, with little margin under the 15% limit, and is the first
+thing to take up next: a tree that keeps the ungated flops off the gates'
+trunk, or those flops behind gates of their own. Gates nearer the root
 (runs/2026-12-21-idle-power.rst) would take the trunk's lower levels off at
 idle but cost hold buffers, and were not tried again.
 
