@@ -470,8 +470,20 @@ port margin, since it buffers no port (``reg_rdata[29]`` at 0.53 ps in its
 own timer). The routed-design check, whose timer picks the port reference
 as the sign-off does, reads no shift hold end under +6.1 ps.
 
-Not done: the sign-off's own slack check on these layouts (the flow's timing
-is the same timer on the same extraction), hold-route's capture at SS (its
+The sign-off's slack check alone (``signoff run signoff/tianguan_ccc.toml
+--only slack``) on hold-merged's layout passed 69 of 69 items with the same
+figures as the routed-design check:
+
+.. code-block:: text
+
+   PASS  slack        69 of 69 items passed, 1406 s
+   figures: period_ns=0.693 setup_slack_ns=0.023773 hold_slack_ns=0.005454
+
+Its hold at FF is +6.1 ps in func and shift and +5.5 ps in capture, at TT
++9.9 ps in every mode.
+
+Not done: the sign-off's slack check on the other layouts, the rest of the
+sign-off on any of them, hold-route's capture at SS (its
 session ended without a result while two checks ran side by side, and it
 was not run again), and the other own checks. Before (4) the buffers in
 front of the edge registers ranged from 2,724 (hold-bank) to 4,528
