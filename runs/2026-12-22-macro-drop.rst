@@ -296,8 +296,10 @@ edge to 11 um above it, between two M6 pairs.
 
 Every part of ``make check-route`` passed on macro-drop-1 and macro-drop-2.
 On macro-drop-0 it failed on the one scan input path in functional mode
-above, which came with that run's scan stitching and is gone from the later
-runs. The worst ``rec_ready`` path of macro-drop-2 is limited by its logic.
+above, where the chain began at a reg_clk flop. That has nothing to do with
+the grid. Macro-drop-1's stitching happened not to put a reg_clk flop at a
+chain's head, and from macro-drop-2 on the scan stitching keeps them off the
+head (6ba34f1). The worst ``rec_ready`` path of macro-drop-2 is limited by its logic.
 It has 3.1 ps of wire from the pin to its port buffer, then a buffer of
 fanout 19 and two full adder cells (67.7 ps on one sum output) into the
 record writer's stage count, and it crosses no memory. The record memories'
