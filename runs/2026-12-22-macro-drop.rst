@@ -313,9 +313,17 @@ RTL and the grid by a run of its own.
 Open and unchecked
 ------------------
 
-- The kit's DRC deck has not yet judged the new shapes (2 um straps on M8
-  and M9, the edge pair, the record memories' M6 and their M6 to M7 vias).
-  The router's check sees them and found nothing.
+- The sign-off's drc check alone on macro-drop-2 passed (3 of 3 items, in
+  53 min), but the deck ran on 154 of the die's 770 windows, so most of
+  the new shapes (2 um straps on M8 and M9, the edge pair, the record
+  memories' M6 and their M6 to M7 vias) were not seen by it. Its markers lie
+  in the rules that stock blocks break too. Against release-3's windows it
+  has more V7.M8.AUX.2 markers, from the wider M8, and one M2 and one M3
+  spacing marker between signal wires (at (128.6, 195.65) and
+  (202.2, 147.85)) that release-3's windows did not have. No supply shape
+  is involved in those two. LVS and the rest of the sign-off were not run.
+- The floorplan check fails on macro-drop-2's scan group balance (2.4%,
+  limit 2%), as it did on the event gating runs before the grid changed.
 - The macros are still fakes. Both models are bounds, and a real memory's
   own grid could still put its worst drop elsewhere.
 - Under the joined model the worst place at full load is now a clock root
