@@ -705,6 +705,16 @@ Records of the deciding runs are beside this file.
      - 0
      - 14,177
      - power recovery
+   * - signoff-5
+     - 5
+     - SIGNOFF PASS from a clean checkout of 7d757af, with RECORD=1; 11 own checks passed
+     - +25.9 (sign-off)
+     - 0
+     - +5.3 (capture, FF, sign-off)
+     -
+     - 0
+     - 14,177
+     - signoff-5
 
 From signoff-1 on, slack is the sign-off's (its own extraction) where the
 column says so, and the layout has the frozen outline.
