@@ -575,7 +575,7 @@ signoff: $(BUILD)/$(LAST)/$(TOP).def $(BUILD)/$(LAST)/$(TOP).gds
 # the release run, its timing sessions side by side), then the sign-off command with its release
 # bars (every check, nothing open) beside every own check, the run's worst paths, and the hand-off
 # timing against the run's. All run even if one fails.
-RELEASE_RUN := release-3
+RELEASE_RUN := release-4
 
 release: $(BUILD)/$(LAST)/$(TOP).def $(BUILD)/$(LAST)/$(TOP).gds
 	rm -f $(HANDOFF)/MANIFEST
