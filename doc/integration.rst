@@ -11,12 +11,12 @@ loads its configuration through a slow, asynchronous port on the south edge.
 The outline and pin positions given here are planning figures, and the LEF
 view is the reference.
 
-Figures from the layout name their run (runs/). The layout is the final one,
-which run signoff-4 built from a clean checkout of commit 37e4a41 and signed
-off, and which run release-3, release 1.1 (commit 7e44a13), built again from
-a clean checkout and signed off with the same figures. Release 1.0 (run
-release-2) has the layout from before the capture clock change, with the
-figures of its own record. The hand-off timing reports are written in the
+Figures from the layout name their run (runs/). The layout is the final one
+of release 1.2, which run signoff-5 built from a clean checkout of commit
+7d757af and signed off, and which run release-4, release 1.2 (commit
+269f04a), built again from a clean checkout and signed off with the same
+figures. Releases 1.0 and 1.1 (runs release-2 and release-3) have layouts of
+their own, with the figures of their records. The hand-off timing reports are written in the
 sign-off's timer on the sign-off's extraction, and their worst slack of every
 mode and corner is checked against the sign-off run's ("Hand-off set",
 below).
@@ -329,7 +329,7 @@ less the smallest insertion over all registers of the clock. The memories'
 clock pins are tapped ahead of the registers on purpose, by up to 60 ps at
 the bank SRAMs, and are left out. Each corner was timed in a session of its
 own (``make check-clocks CLOCK_CORNERS='slow typical fast'`` on the layout of
-run signoff-4).
+run release-4).
 
 .. list-table:: Insertion delay at the registers, mean (spread), ps
    :header-rows: 1
@@ -343,58 +343,61 @@ run signoff-4).
      - FF
    * - func
      - ``core_clk``
-     - 23,509
-     - 341.1 (44.8)
-     - 251.9 (36.0)
-     - 201.6 (33.7)
+     - 23,641
+     - 359.9 (30.1)
+     - 266.8 (19.9)
+     - 214.3 (17.6)
    * - func
      - ``reg_clk``
      - 77
-     - 352.1 (3.5)
-     - 263.1 (3.1)
-     - 210.9 (2.8)
+     - 360.8 (9.9)
+     - 265.9 (8.5)
+     - 211.2 (8.4)
    * - shift
      - ``shift_clk0``
-     - 5,876
-     - 392.2 (21.7)
-     - 290.2 (20.3)
-     - 233.7 (19.3)
+     - 5,964
+     - 422.4 (22.8)
+     - 312.2 (14.9)
+     - 250.9 (15.0)
    * - shift
      - ``shift_clk1``
-     - 5,888
-     - 393.4 (26.7)
-     - 287.7 (21.1)
-     - 228.5 (19.5)
+     - 5,932
+     - 414.7 (20.2)
+     - 305.3 (15.9)
+     - 244.2 (16.4)
    * - shift
      - ``shift_clk2``
      - 5,879
-     - 403.0 (26.0)
-     - 298.4 (20.8)
-     - 240.0 (19.9)
+     - 427.5 (19.3)
+     - 315.0 (16.8)
+     - 251.5 (15.6)
    * - shift
      - ``shift_clk3``
      - 5,943
-     - 376.8 (21.8)
-     - 275.9 (20.6)
-     - 220.1 (19.9)
+     - 408.5 (53.5)
+     - 305.5 (42.3)
+     - 247.7 (38.1)
    * - capture
      - ``capture_clk``
-     - 23,586
-     - 396.7 (42.9)
-     - 292.7 (34.7)
-     - 235.1 (32.8)
+     - 23,718
+     - 424.2 (30.0)
+     - 313.4 (19.2)
+     - 251.3 (18.2)
 
 The test clocks pass the clock muxes, which the timer crosses on every input
 whatever the select. For the shift and capture rows the report cuts the
 muxes' unselected inputs, so that each register sees only the clock that its
 mux passes in that mode. The register counts include the eight flops of the
-reset, request and done synchronizers, which are in no chain.
+reset, request and done synchronizers, which are in no chain. The register
+port's 77 flops shift on ``scan_clk3``, whose tree reaches them about 40 ps
+at SS (26 ps at FF) before group 3's own flops, so that row's spread is
+wider; group 3 alone spreads 18.6 ps at SS and 14.8 ps at FF.
 
 In capture ``scan_clk0`` reaches each scan group and the register port as
-the functional clocks do, later by one common offset: 54.7 to 57.2 ps at SS
-and 32.5 to 34.0 ps at FF for the four groups (49.6 and 33.7 ps for the
-register port), so every capture path between groups has the clock skew of
-its functional twin (runs/2026-12-21-capture-clock-shape.rst).
+the functional clocks do, later by one common offset: 62.5 to 66.5 ps at SS
+and 35.8 to 37.9 ps at FF for the four groups (56.3 and 36.3 ps for the
+register port), so every capture path between groups has nearly the clock
+skew of its functional twin (runs/2026-12-21-capture-clock-shape.rst).
 
 Test
 ----
@@ -424,7 +427,7 @@ before the first pattern and kept. A pattern runs as follows.
    * - Periods
      - ``scan_en``
      - Pulses
-   * - shift, one per flop of the longest chain (743)
+   * - shift, one per flop of the longest chain (746)
      - 1
      - ``scan_clk0`` to ``scan_clk3``, staggered
    * - one
@@ -454,14 +457,14 @@ before the first pattern and kept. A pattern runs as follows.
      - ``scan_clk0``
      - 0 ns
      - 0 to 7
-     - 734 to 735
-     - 5,876
+     - 745 to 746
+     - 5,964
    * - 1
      - ``scan_clk1``
      - 2.5 ns
      - 8 to 15
-     - 735 to 736
-     - 5,886
+     - 741 to 742
+     - 5,930
    * - 2
      - ``scan_clk2``
      - 5 ns
@@ -481,7 +484,7 @@ the complement of the bit shifted in at ``scan_in[c]`` exactly when chain
 ``c`` is odd in length, and the chain description gives each flop's
 inversion from ``scan_in`` and to ``scan_out``. The shift simulation of the
 final netlist passes through every chain with the functional inputs changing
-at random (scan-sim, in the own checks of run signoff-4).
+at random (scan-sim, in the own checks of run release-4).
 
 Supplies and power
 ------------------
@@ -520,18 +523,18 @@ more than these estimates.
    * - Figure
      - Value
      - Run
-   * - static drop at 1.25 times full load (135.2 mW), VDD and VSS
-     - 2.13% and 2.20%, at the corner banks
-     - own checks in run signoff-4
-   * - static drop at 1.25 times shift power (89.4 mW), VDD and VSS
-     - 1.46% and 1.52%, at the corner banks
-     - own checks in run signoff-4
-   * - static drop at 1.25 times capture power (142.0 mW, all four groups in one quarter period), VDD and VSS
-     - 2.28% and 2.30%, at the record memories
-     - own checks in run signoff-4
+   * - static drop at 1.25 times full load (126.0 mW), VDD and VSS
+     - 1.78% and 1.83% with each macro's current joined at its pins, 2.45% and 2.52% spread along them, at the corner banks
+     - own checks in run release-4
+   * - static drop at 1.25 times shift power (88.7 mW), VDD and VSS
+     - 1.23% and 1.27% joined, 1.72% and 1.77% spread, at the corner banks
+     - own checks in run release-4
+   * - static drop at 1.25 times capture power (139.4 mW, all four groups in one quarter period, derived from shift), VDD and VSS
+     - 1.88% and 1.77% joined, 2.13% and 2.19% spread, at the track memory on VDD, and on VSS at cells on the west edge (joined) and the south-west corner bank (spread); estimates
+     - own checks in run release-4
    * - standard-cell power at full load and idle, TT
-     - 29.257 mW and 3.880 mW (13.26%, limit 15%)
-     - own checks in run signoff-4
+     - 20.187 mW and 2.896 mW (14.35%, limit 15%)
+     - own checks in run release-4
 
 Full load is the testbench's workload. Idle, with clocks running and no
 input, the standard cells draw at most 15% of their full-load power, which
@@ -605,9 +608,9 @@ instance and the flop's inversion from ``scan_in`` and to ``scan_out``.
 Position 1 is next to ``scan_in``, so the first bit shifted in ends in the
 last position. For example::
 
-   group 1 shift_clock scan_clk1 rise 2.5 width 5.0 drive 5.0 strobe 5.0 chains 8-15 flops 5886
-   chain 8 group 1 shift_clock scan_clk1 scan_in scan_in[8] scan_out scan_out[8] length 736 lockup_latches 0 inverted 0
-   flop 8 1 u_record_writer.copy_beat[5][56]$_DFF_P_ 0 0
+   group 1 shift_clock scan_clk1 rise 2.5 width 5.0 drive 5.0 strobe 5.0 chains 8-15 flops 5930
+   chain 8 group 1 shift_clock scan_clk1 scan_in scan_in[8] scan_out scan_out[8] length 741 lockup_latches 0 inverted 1
+   flop 8 1 u_record_writer.reset$_DFF_P_ 0 1
 
 The description is traced on the final netlist, from each ``scan_out``
 through the test mode gate, the buffers and inverters back to its
@@ -618,7 +621,8 @@ of the final layout, the timer and extraction that the sign-off runs, so that
 they read the sign-off's slack. Our earlier reports came from the router's
 timer, which on release-3's layout read capture hold at FF 2.1 ps worse and
 functional setup at SS 0.7 ps worse than the sign-off
-(runs/2026-12-22-handoff-timing.rst). After the sign-off command, ``make
+(runs/2026-12-22-handoff-timing.rst). In release-4 every pair agreed to the
+0.1 ps. After the sign-off command, ``make
 release`` runs ``make compare-handoff-timing``, which reads the worst setup
 and hold slack of every mode and corner from the summaries and from the
 sign-off run's timing results. It fails if any pair is more than 0.5 ps
@@ -649,14 +653,14 @@ Known weaknesses and open items
      - Figure
      - Run
    * - Thin timing margins
-     - functional setup +11.1 ps at SS, on the record memories' write enables from ``rec_ready``, and hold +7.0 ps at least (FF, every mode), at the sign-off's slack check
-     - signoff-4
+     - functional setup +25.9 ps at SS, on a register path into the record writer, and hold +5.3 ps at least (capture, FF, at a record memory's write data; +6.0 ps in func and shift at FF), at the sign-off's slack check
+     - release-4
    * - Capture clock
-     - the capture clock follows the functional clocks' shape, so the groups' capture means lie as far apart as their functional ones (18.2 ps at SS, 14.6 ps at FF); the register port's capture offset is 5 ps short of the groups' at SS
-     - signoff-4 (own clock check)
+     - the capture clock follows the functional clocks' shape, one common offset later for the four groups (62.5 to 66.5 ps at SS); the register port's capture offset is 6 to 10 ps shorter than the groups' at SS
+     - release-4 (own clock check)
    * - Hold inside the block at the chip level
-     - not yet timed flat with the chip; the block's smallest hold margin is +7.0 ps (FF)
-     - signoff-4
+     - not yet timed flat with the chip; the block's smallest hold margin is +5.3 ps (capture, FF)
+     - release-4
    * - Memory timing
      - the memories have typical views only, so every path through them carries a 10% derate and the Liberty arcs through them are estimates
      - signoff-2
@@ -667,17 +671,17 @@ Known weaknesses and open items
      - 69 mW for the 21 macros by the planning estimates, 107.7 mW in the sign-off's power analysis; neither rests on a measured memory
      - signoff-2
    * - Drop at the macros
-     - the fake macros do not model how current enters their pins. With it spread evenly along the pins instead of joined, release-3's layout reads 3.27% at a corner bank at full load and 3.76% at a record memory in capture (power derived from shift). The strengthened grid holds every mode within 2.52% under both models, but no release has it yet
-     - release-3, macro-drop-2
+     - the fake macros do not model how current enters their pins, so the drop check judges both models. Release-3's layout read up to 3.76% with the current spread along the pins (a record memory in capture); release 1.2's grid holds every mode within 2.52% under both models, capture's figures resting on power derived from shift
+     - release-3, release-4
    * - Single extraction
      - SS, TT and FF share one SPEF, since the kit has one rule set
      - handoff-1
    * - Equivalence
      - proved register by register against a reference that synthesis writes in the same run as the netlist, and in settled mode from the RTL read apart from synthesis, which can't pair registers by name (Verification, "Equivalence"); neither proof covers scan mode or glitches on clocks and resets
-     - own checks in run signoff-4
+     - own checks in run release-4
    * - Mutants
-     - two mutants of the RTL survive the sign-off's draw, which no input sequence reaches (Verification, "Coverage and mutants")
-     - signoff-2
+     - two mutants of the RTL survive the sign-off's draw and a third survived an earlier one; none changes anything at the ports (Verification, "Coverage and mutants")
+     - signoff-2, release-4
    * - Turnaround
-     - the whole sign-off takes two to two and three quarter hours on six cores, and a change to any flow setting reruns the flow from synthesis (about ten minutes)
-     - signoff-3, release-2, signoff-4
+     - the whole sign-off takes about one and three quarter hours on six cores, and a change to any flow setting reruns the flow from synthesis (about ten minutes)
+     - signoff-5, release-4

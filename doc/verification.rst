@@ -434,8 +434,11 @@ Sign-off measures line and branch coverage over all runs, and injects faults
 into the RTL one at a time (a bit of an operator, condition, constant or
 register inverted or stuck, or a lost reset), drawn over all modules and
 again over control logic. A fault is caught when some run fails. Run
-signoff-2 had the first eleven runs, run signoff-3 all twelve. The three
-faults that signoff-2 missed were also put into copies of the RTL by hand.
+signoff-2 had the first eleven runs, runs signoff-3 and release-4 all
+twelve, release-4 on the RTL of release 1.2 with its two survivors of the
+kinds listed below (a clock gate's test enable inverted, and
+``threshold_valid`` of ``u_bank_g0_p7`` without reset). The three faults
+that signoff-2 missed were also put into copies of the RTL by hand.
 
 .. list-table::
    :header-rows: 1
@@ -444,21 +447,26 @@ faults that signoff-2 missed were also put into copies of the RTL by hand.
      - Bar
      - signoff-2, eleven runs
      - signoff-3, twelve runs
+     - release-4, twelve runs
    * - Lines covered
      - 90%
      - 100% (748 of 748)
      - 100% (748 of 748)
+     - 100% (760 of 760)
    * - Branches covered
      - 90%
      - 100% (234 of 234)
      - 100% (234 of 234)
+     - 100% (248 of 248)
    * - Faults caught, all modules
      - 26 of 30
      - 28 of 30
      - 29 of 30 (96.7%)
+     - 29 of 30 (96.7%)
    * - Faults caught, control logic
      - 14 of 20
      - 19 of 20
+     - 19 of 20 (95.0%)
      - 19 of 20 (95.0%)
 
 Nothing is left uncovered, so no code is excluded. Each fault that a draw
@@ -710,6 +718,11 @@ Not checked
   overrides the parameter.
 - The scan chains themselves, which the scan shift simulation covers. In
   shift the bench judges only when ``reg_ack`` and ``reg_rdata`` change.
+- The record writer's stage taking a beat read out of the memory and a
+  produced beat at the same edge. It occurs when the last stored beat
+  arrives as a new beat is produced, and a probe of the ``stall`` and
+  ``random`` runs met it in neither, so only the reasoning in Plan, "Record
+  writer", covers it.
 - Clock gating itself. A gate that passes every edge changes no value at the
   pins (see the surviving faults above), and the bench does not look inside
   the design.

@@ -715,6 +715,16 @@ Records of the deciding runs are beside this file.
      - 0
      - 14,177
      - signoff-5
+   * - release-4
+     - 5
+     - ``make release`` from a clean checkout of 269f04a, figures equal to signoff-5's; release 1.2; 11 own checks passed, hand-off timing equal to the sign-off's
+     - +25.9 (sign-off)
+     - 0
+     - +5.3 (capture, FF, sign-off)
+     -
+     - 0
+     - 14,177
+     - release-4
 
 From signoff-1 on, slack is the sign-off's (its own extraction) where the
 column says so, and the layout has the frozen outline.
