@@ -355,6 +355,11 @@ ignores writes; it is still acknowledged. Read-only fields ignore writes.
      - RO
      - 0
      - Track events ended by a tag change instead of ``trk_last``.
+   * - 0x018
+     - ``RECORDS_SENT``
+     - RO
+     - 0
+     - Shower records sent: records whose second beat (``rec_last``) has transferred on the record port, 32 bits, wrapping. Release 1.3 and later; in release 1.2 the address is not in the map.
    * - 0x100 + r
      - ``MASK[r]``
      - RW
@@ -366,7 +371,20 @@ ignores writes; it is still acknowledged. Read-only fields ignore writes.
      - 0
      - Energy threshold of layer ``k`` (k = 0 to 11), bits 15:0.
 
-Counters are 16 bits wide, start at 0 and stop at 65535.
+The eight counters from ``EVENTS_DONE`` to ``TRK_BOUNDARY`` are 16 bits
+wide, start at 0 and stop at 65535, and a ``CONTROL`` clear sets them to 0.
+
+``RECORDS_SENT`` is 32 bits wide and wraps from 2^32 - 1 to 0, which takes
+about 96 s at full load (20 records per 648 cycles at five lanes). Only a core
+reset clears it; a ``CONTROL`` clear leaves it as it is. Software can
+therefore compare the difference between two reads with the count of the
+board that takes the records, across clears of the error counters. A record
+is counted one edge after its second beat transfers: the block registers the
+transfer at that edge and the counter takes it at the next. A read returns
+the count as it stands before the core edge at which the read completes (the
+edge at which the core side sets its done flag), so it includes every record
+whose second beat transferred two or more edges before that edge, and none
+after it. All 32 bits come from that one edge.
 
 Configuration writes
    A write to ``MASK`` or ``THRESHOLD`` applies to whole events. While it is
@@ -440,3 +458,11 @@ Where requests meet
      - Cannot meet, since the port takes one request at a time.
    * - ``CONTROL`` clear while a counter increments
      - The clear wins in that edge.
+   * - Read of ``RECORDS_SENT`` while records are sent
+     - A record whose second beat transfers at edge T is counted at edge T + 1. A read that completes at edge R returns the records whose second beat transferred at edge R - 2 or earlier; a record at edge R - 1 or R shows in the next read.
+   * - ``CONTROL`` clear and ``RECORDS_SENT``
+     - ``RECORDS_SENT`` is not changed, and a record counted at the edge of the clear is kept.
+   * - Core reset alone and ``RECORDS_SENT``
+     - Cleared to 0 while the core is in reset, whatever the record port does in the reset's first edges. The first read after the reset returns the records sent since the reset ended, which is 0 when that read is the first access.
+   * - Register port reset alone and ``RECORDS_SENT``
+     - Not changed, and counting carries on, since the counter is on the core side.
