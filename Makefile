@@ -23,7 +23,7 @@ endif
 CONSTRAINTS := constraints/func.sdc constraints/common.tcl
 SETTINGS := flow/settings.tcl
 
-.PHONY: all synth floorplan place picture check-floorplan early ci scan-sim scan-sim-swapped signoff-function \
+.PHONY: all synth floorplan place picture check-floorplan early ci scan-sim scan-sim-swapped signoff-function eco1-sources \
   cts route final gds eco views check-route equiv equiv-bad signoff release worst-paths cell-breakdown own-checks doc-images
 
 all: place
@@ -172,6 +172,25 @@ $(BUILD)/eco/$(lastword $(ECO_MODES))/drc.rpt: $(BUILD)/eco/$(TOP).odb
 LAST_DRC := $(BUILD)/eco/$(lastword $(ECO_MODES))/drc.rpt
 
 eco: $(BUILD)/eco/$(TOP).odb $(BUILD)/eco/$(TOP).gds
+
+# Records counter ECO (release 1.3)
+# The frozen design's RTL and testbench with the patches of eco/ applied, in copies under build/
+ECO1 := $(BUILD)/eco1
+ECO1_SOURCES := $(addprefix $(ECO1)/src/,$(SOURCES))
+ECO1_BENCH := $(ECO1)/src/tb/ccc_model_pkg.sv $(ECO1)/src/tb/tianguan_ccc_tb.sv
+
+$(ECO1)/src/inputs.sha256: STAGE_INPUTS = $(SOURCES) $(wildcard tb/*.sv) $(wildcard eco/*.patch)
+
+$(ECO1)/src/patched: $(ECO1)/src/inputs.sha256
+	rm -rf $(@D)/rtl $(@D)/tb
+	cp -r rtl tb $(@D)/
+	patch -p1 -s -d $(@D) < eco/rtl.patch
+	if [ -f eco/tb.patch ]; then patch -p1 -s -d $(@D) < eco/tb.patch; fi
+	touch $@
+
+$(ECO1_SOURCES) $(ECO1_BENCH): $(ECO1)/src/patched
+
+eco1-sources: $(ECO1)/src/patched
 
 # Hand-off views
 # Each Liberty corner and each mode's constraints come from a session of their own. VIEW_STAGE
