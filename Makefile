@@ -23,7 +23,7 @@ endif
 CONSTRAINTS := constraints/func.sdc constraints/common.tcl
 SETTINGS := flow/settings.tcl
 
-.PHONY: all synth floorplan place picture check-floorplan early ci scan-sim scan-sim-swapped signoff-function eco1-sources \
+.PHONY: all synth floorplan place picture check-floorplan early ci scan-sim scan-sim-swapped signoff-function eco1-sources eco1 \
   cts route final gds eco views check-route equiv equiv-bad signoff release worst-paths cell-breakdown own-checks doc-images
 
 all: place
@@ -191,6 +191,62 @@ $(ECO1)/src/patched: $(ECO1)/src/inputs.sha256
 $(ECO1_SOURCES) $(ECO1_BENCH): $(ECO1)/src/patched
 
 eco1-sources: $(ECO1)/src/patched
+
+# Synthesis of the patched RTL with the release's settings: the reference of the equivalence
+# checks and the source of the added logic
+$(ECO1)/synth/inputs.sha256: STAGE_INPUTS = $(ECO1_SOURCES) $(SYNTHESIS_SCRIPT) $(CONSTRAINTS) $(SETTINGS)
+
+$(ECO1)/synth/inputs.sha256: | $(ECO1)/src/patched
+
+$(ECO1)/synth/$(TOP).v: $(ECO1)/synth/inputs.sha256
+	$(SYNTHESIS) $(@D) constraints/func.sdc $(ECO1_SOURCES) 2>&1 | tee $(@D)/synth.log
+
+# Functional patch: the cells that the patched netlist adds and those of the final layout that
+# they replace. Only the Liberty files' pin directions are read.
+PATCH_LIBERTY := $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SS_*.lib*) \
+  $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/fake*.lib)
+
+$(ECO1)/patch/inputs.sha256: STAGE_INPUTS = $(BUILD)/synth/$(TOP).v $(ECO1)/synth/$(TOP).v $(BUILD)/eco/$(TOP).v \
+  eco/functional_patch.py
+
+$(ECO1)/patch/inputs.sha256: | $(BUILD)/synth/$(TOP).v $(ECO1)/synth/$(TOP).v $(BUILD)/eco/$(TOP).v
+
+$(ECO1)/patch/patch.txt: $(ECO1)/patch/inputs.sha256
+	python3 eco/functional_patch.py --base $(BUILD)/synth/$(TOP).v --patched $(ECO1)/synth/$(TOP).v \
+	  --layout $(BUILD)/eco/$(TOP).v $(addprefix --liberty ,$(PATCH_LIBERTY)) --out $@ | tee $(@D)/patch.log
+
+# First round on release 1.2's routed database: the patch placed, stitched, repaired and routed,
+# then filled and extracted in its own folder
+$(ECO1)/round1/inputs.sha256: STAGE_INPUTS = $(BUILD)/eco/$(TOP).odb $(BUILD)/eco/$(TOP).spef $(ECO1)/patch/patch.txt \
+  $(BUILD)/place/scan_chains.txt eco/common.tcl eco/patch.tcl $(CONSTRAINTS) $(SETTINGS) $(FINISH_SCRIPTS)
+
+$(ECO1)/round1/inputs.sha256: | $(ECO1)/patch/patch.txt
+
+$(ECO1)/patched/$(TOP).odb: $(ECO1)/round1/inputs.sha256
+	IN=$(BUILD)/eco/$(TOP).odb SPEF_SLOW=$(BUILD)/eco/$(TOP).spef SPEF_FAST=$(BUILD)/eco/$(TOP).spef \
+	  SDC=constraints/func.sdc PATCH=$(ECO1)/patch/patch.txt CHAINS=$(BUILD)/place/scan_chains.txt OUT=$(ECO1)/round1 \
+	  $(LAYOUT) eco/patch.tcl 2>&1 | tee $(ECO1)/round1/round.log
+	mkdir -p $(@D)
+	$(call FINISH,$(ECO1)/round1/routed.odb,$(@D))
+
+# Second round on the extracted first round: timing repair with the start cells held
+$(ECO1)/round2/inputs.sha256: STAGE_INPUTS = $(ECO1)/patched/$(TOP).odb $(ECO1)/patched/$(TOP).spef \
+  eco/common.tcl eco/repair.tcl $(CONSTRAINTS) $(SETTINGS) $(FINISH_SCRIPTS)
+
+$(ECO1)/round2/inputs.sha256: | $(ECO1)/patched/$(TOP).odb
+
+$(ECO1)/final/$(TOP).odb: $(ECO1)/round2/inputs.sha256
+	IN=$(ECO1)/patched/$(TOP).odb SPEF_SLOW=$(ECO1)/patched/$(TOP).spef SPEF_FAST=$(ECO1)/patched/$(TOP).spef \
+	  SDC=constraints/func.sdc START=$(ECO1)/round1/start_cells.txt SHORT_BEFORE=$(ECO1)/round1/short_before.txt \
+	  OUT=$(ECO1)/round2 $(LAYOUT) eco/repair.tcl 2>&1 | tee $(ECO1)/round2/round.log
+	mkdir -p $(@D)
+	$(call FINISH,$(ECO1)/round2/routed.odb,$(@D))
+	cp $(ECO1)/round1/scan_chains.txt $(@D)/scan_chains.txt
+
+$(ECO1)/final/$(TOP).def $(ECO1)/final/$(TOP).v $(ECO1)/final/$(TOP).spef $(ECO1)/final/scan_chains.txt: \
+  $(ECO1)/final/$(TOP).odb
+
+eco1: $(ECO1)/final/$(TOP).odb $(ECO1)/final/$(TOP).gds
 
 # Hand-off views
 # Each Liberty corner and each mode's constraints come from a session of their own. VIEW_STAGE
