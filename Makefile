@@ -8,10 +8,6 @@ SHELL := /bin/bash
 
 TOP := tianguan_ccc
 BUILD := build
-CONFIG := signoff/$(TOP).toml
-
-# The layout that is signed off and handed over: the ECO's
-LAST := eco
 
 # Sources: the file list of design.json, else rtl/ with the package first
 ifneq ($(wildcard design.json),)
@@ -22,6 +18,41 @@ endif
 
 CONSTRAINTS := constraints/func.sdc constraints/common.tcl
 SETTINGS := flow/settings.tcl
+
+# The records counter ECO's patched sources, synthesis and layout
+ECO1 := $(BUILD)/eco1
+ECO1_SOURCES := $(addprefix $(ECO1)/src/,$(SOURCES))
+ECO1_BENCH := $(ECO1)/src/tb/ccc_model_pkg.sv $(ECO1)/src/tb/tianguan_ccc_tb.sv
+
+# Variant that the checks, the sign-off and the hand-off read: release 1.2's layout (base), the
+# final stage of the frozen flow, or release 1.3's (eco1), the records counter ECO on it. Each
+# variant's check results go into a folder of its own.
+VARIANT := base
+ifeq ($(VARIANT),eco1)
+CONFIG := signoff/$(TOP)_eco1.toml
+SIGNOFF_NAME := $(TOP)_eco1
+LAST := eco1/final
+LAST_DRC := $(ECO1)/round2/drc.rpt
+SYNTH_DIR := $(ECO1)/synth
+CHECKED_SOURCES := $(ECO1_SOURCES)
+BENCH_FILES := $(ECO1_BENCH)
+SCAN_CHAINS := $(ECO1)/final/scan_chains.txt
+PLACED_DEF := $(ECO1)/final/$(TOP).def
+OUT_DIR := $(ECO1)
+else ifeq ($(VARIANT),base)
+CONFIG := signoff/$(TOP).toml
+SIGNOFF_NAME := $(TOP)
+LAST := eco
+LAST_DRC := $(BUILD)/eco/capture/drc.rpt
+SYNTH_DIR := $(BUILD)/synth
+CHECKED_SOURCES := $(SOURCES)
+BENCH_FILES := tb/ccc_model_pkg.sv tb/tianguan_ccc_tb.sv
+SCAN_CHAINS := $(BUILD)/place/scan_chains.txt
+PLACED_DEF := $(BUILD)/place/$(TOP).def
+OUT_DIR := $(BUILD)
+else
+$(error VARIANT is base or eco1)
+endif
 
 .PHONY: all synth floorplan place picture check-floorplan early ci scan-sim scan-sim-swapped signoff-function eco1-sources eco1 \
   cts route final gds eco views check-route equiv equiv-bad signoff release worst-paths cell-breakdown own-checks doc-images
@@ -168,16 +199,11 @@ $(BUILD)/eco/$(TOP).odb: $(BUILD)/eco/inputs.sha256
 $(BUILD)/eco/$(TOP).def $(BUILD)/eco/$(TOP).v $(BUILD)/eco/$(TOP).spef: $(BUILD)/eco/$(TOP).odb
 $(BUILD)/eco/$(lastword $(ECO_MODES))/drc.rpt: $(BUILD)/eco/$(TOP).odb
 
-# The router report of the ECO's last round
-LAST_DRC := $(BUILD)/eco/$(lastword $(ECO_MODES))/drc.rpt
 
 eco: $(BUILD)/eco/$(TOP).odb $(BUILD)/eco/$(TOP).gds
 
 # Records counter ECO (release 1.3)
 # The frozen design's RTL and testbench with the patches of eco/ applied, in copies under build/
-ECO1 := $(BUILD)/eco1
-ECO1_SOURCES := $(addprefix $(ECO1)/src/,$(SOURCES))
-ECO1_BENCH := $(ECO1)/src/tb/ccc_model_pkg.sv $(ECO1)/src/tb/tianguan_ccc_tb.sv
 
 $(ECO1)/src/inputs.sha256: STAGE_INPUTS = $(SOURCES) $(wildcard tb/*.sv) $(wildcard eco/*.patch)
 
@@ -213,7 +239,10 @@ $(ECO1)/patch/inputs.sha256: | $(BUILD)/synth/$(TOP).v $(ECO1)/synth/$(TOP).v $(
 
 $(ECO1)/patch/patch.txt: $(ECO1)/patch/inputs.sha256
 	python3 eco/functional_patch.py --base $(BUILD)/synth/$(TOP).v --patched $(ECO1)/synth/$(TOP).v \
-	  --layout $(BUILD)/eco/$(TOP).v $(addprefix --liberty ,$(PATCH_LIBERTY)) --out $@ | tee $(@D)/patch.log
+	  --layout $(BUILD)/eco/$(TOP).v $(addprefix --liberty ,$(PATCH_LIBERTY)) --out $@ \
+	  --frozen-except $(@D)/frozen_except.toml | tee $(@D)/patch.log
+
+$(ECO1)/patch/frozen_except.toml: $(ECO1)/patch/patch.txt
 
 # First round on release 1.2's routed database: the patch placed, stitched, repaired and routed,
 # then filled and extracted in its own folder
@@ -255,7 +284,7 @@ VIEW_STAGE := $(LAST)
 VIEW_SOURCES = $(BUILD)/$(VIEW_STAGE)/$(TOP)
 VIEW_SESSIONS := abstract SS TT FF func shift capture
 
-$(BUILD)/views/$(TOP).lef: $(VIEW_SOURCES).odb $(VIEW_SOURCES).spef $(VIEW_SOURCES).gds flow/views.tcl \
+$(OUT_DIR)/views/$(TOP).lef: $(VIEW_SOURCES).odb $(VIEW_SOURCES).spef $(VIEW_SOURCES).gds flow/views.tcl \
   $(CONSTRAINTS) constraints/shift.sdc constraints/capture.sdc $(SETTINGS)
 	mkdir -p $(@D)
 	for view in $(VIEW_SESSIONS); do \
@@ -265,12 +294,12 @@ $(BUILD)/views/$(TOP).lef: $(VIEW_SOURCES).odb $(VIEW_SOURCES).spef $(VIEW_SOURC
 	cp $(VIEW_SOURCES).gds $(VIEW_SOURCES).spef $(@D)/
 	if [ -f $(SCAN_CHAINS) ]; then cp $(SCAN_CHAINS) $(@D)/$(TOP)_scan_chains.txt; fi
 
-views: $(BUILD)/views/$(TOP).lef
+views: $(OUT_DIR)/views/$(TOP).lef
 
 # Checks
-check-floorplan: $(BUILD)/floorplan/floorplan.def $(BUILD)/place/$(TOP).def $(BUILD)/place/scan_chains.txt
+check-floorplan: $(BUILD)/floorplan/floorplan.def $(PLACED_DEF) $(SCAN_CHAINS)
 	DEF=$(BUILD)/floorplan/floorplan.def STAGE=floorplan $(LAYOUT) scripts/check_floorplan.tcl
-	DEF=$(BUILD)/place/$(TOP).def STAGE=place CHAINS=$(BUILD)/place/scan_chains.txt $(LAYOUT) scripts/check_floorplan.tcl
+	DEF=$(PLACED_DEF) STAGE=place CHAINS=$(SCAN_CHAINS) $(LAYOUT) scripts/check_floorplan.tcl
 
 # The routed design: macros, supplies, routes and the router's report once, then constraints and
 # slack in each mode. Every part runs, and the target fails if any did.
@@ -296,39 +325,38 @@ check-route: $(BUILD)/$(LAST)/$(TOP).odb $(BUILD)/$(LAST)/$(TOP).def $(BUILD)/$(
 # Scan shift simulation through every chain, on the final netlist (clock tree, repair and hold
 # buffers in the chains) unless SCAN_NETLIST names another with the same chains
 SCAN_NETLIST := $(BUILD)/$(LAST)/$(TOP).v
-SCAN_CHAINS := $(BUILD)/place/scan_chains.txt
 
 scan-sim: $(SCAN_NETLIST) $(SCAN_CHAINS)
-	python3 scripts/scan_shift_sim.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --out $(BUILD)/scan
-	$(GATE_SIMULATION) -f $(BUILD)/scan/files.f --top scan_shift_tb +chains=$(SCAN_CHAINS) 2>&1 | tee $(BUILD)/scan/shift.log
-	grep -q '^scan shift: pass' $(BUILD)/scan/shift.log
+	python3 scripts/scan_shift_sim.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --out $(OUT_DIR)/scan
+	$(GATE_SIMULATION) -f $(OUT_DIR)/scan/files.f --top scan_shift_tb +chains=$(SCAN_CHAINS) 2>&1 | tee $(OUT_DIR)/scan/shift.log
+	grep -q '^scan shift: pass' $(OUT_DIR)/scan/shift.log
 
 # The same simulation on a copy with the links into the middle flops of chains 0 and 1 swapped,
 # which must fail on exactly those two chains
 scan-sim-swapped: $(SCAN_NETLIST) $(SCAN_CHAINS)
-	python3 scripts/scan_shift_sim.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --out $(BUILD)/scan/swapped --swap-links
-	if $(GATE_SIMULATION) -f $(BUILD)/scan/swapped/files.f --top scan_shift_tb +chains=$(SCAN_CHAINS) \
-	  > $(BUILD)/scan/swapped/shift.log 2>&1; then exit 1; fi
-	grep -x 'scan shift: fail on chains 0 1' $(BUILD)/scan/swapped/shift.log
+	python3 scripts/scan_shift_sim.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --out $(OUT_DIR)/scan/swapped --swap-links
+	if $(GATE_SIMULATION) -f $(OUT_DIR)/scan/swapped/files.f --top scan_shift_tb +chains=$(SCAN_CHAINS) \
+	  > $(OUT_DIR)/scan/swapped/shift.log 2>&1; then exit 1; fi
+	grep -x 'scan shift: fail on chains 0 1' $(OUT_DIR)/scan/swapped/shift.log
 
 # Equivalence of the last netlist with the RTL in functional mode, with registers paired and again
 # with registers free
-equiv: $(BUILD)/$(LAST)/$(TOP).v $(BUILD)/synth/$(TOP).v
-	$(EQUIV) $(BUILD)/equiv $(BUILD)/$(LAST)/$(TOP).v $(BUILD)/synth $(SOURCES)
+equiv: $(BUILD)/$(LAST)/$(TOP).v $(SYNTH_DIR)/$(TOP).v
+	$(EQUIV) $(OUT_DIR)/equiv $(BUILD)/$(LAST)/$(TOP).v $(SYNTH_DIR) $(CHECKED_SOURCES)
 
 # The same proofs on a copy of the netlist in which the buffer that drives reg_rdata[0] is an
 # inverter, which must each end in a difference
-equiv-bad: $(BUILD)/$(LAST)/$(TOP).v $(BUILD)/synth/$(TOP).v
-	mkdir -p $(BUILD)/equiv_bad_input
-	python3 scripts/mutate_netlist.py --port reg_rdata[0] $(BUILD)/$(LAST)/$(TOP).v $(BUILD)/equiv_bad_input/$(TOP).v
-	$(EQUIV_MUST_DIFFER) $(BUILD)/equiv_bad $(BUILD)/equiv_bad_input/$(TOP).v $(BUILD)/synth $(SOURCES)
+equiv-bad: $(BUILD)/$(LAST)/$(TOP).v $(SYNTH_DIR)/$(TOP).v
+	mkdir -p $(OUT_DIR)/equiv_bad_input
+	python3 scripts/mutate_netlist.py --port reg_rdata[0] $(BUILD)/$(LAST)/$(TOP).v $(OUT_DIR)/equiv_bad_input/$(TOP).v
+	$(EQUIV_MUST_DIFFER) $(OUT_DIR)/equiv_bad $(OUT_DIR)/equiv_bad_input/$(TOP).v $(SYNTH_DIR) $(CHECKED_SOURCES)
 
 early: $(BUILD)/place/$(TOP).def
 	$(SIGNOFF) $(CONFIG) --early $<
 
 # Function checks of the sign-off: the lock, design.json, the testbench, its coverage and its mutants
 signoff-function:
-	$(SIGNOFF) $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
+	$(SIGNOFF) $(CONFIG) --only lock,design,bench,coverage,mutants --out $(OUT_DIR)/signoff/function
 
 # Continuous integration. Every step runs even after a failure, and the last line counts them.
 CI_STEPS := signoff-function synth place early check-floorplan scan-sim check-route equiv
@@ -348,8 +376,8 @@ ci:
 # fail on that end.
 .PHONY: compare-slack compare-slack-bad
 
-COMPARE_SIGNOFF := $(BUILD)/signoff/$(TOP)
-COMPARE := $(BUILD)/compare
+COMPARE_SIGNOFF := $(BUILD)/signoff/$(SIGNOFF_NAME)
+COMPARE := $(OUT_DIR)/compare
 COMPARE_MODES := func shift capture
 
 compare-slack: $(BUILD)/$(LAST)/$(TOP).odb $(BUILD)/$(LAST)/$(TOP).spef
@@ -378,8 +406,8 @@ compare-slack-bad:
 # the clock check.
 .PHONY: check-xstate check-slvt check-gating check-idle-power check-idle-power-report check-ir check-ir-bad check-clocks check-clocks-bad check-views check-views-bad
 
-CHECKS := $(BUILD)/checks
-NETLIST_synth := $(BUILD)/synth/$(TOP).v
+CHECKS := $(OUT_DIR)/checks
+NETLIST_synth := $(SYNTH_DIR)/$(TOP).v
 NETLIST_placed := $(BUILD)/place/$(TOP).v
 NETLIST_final := $(BUILD)/$(LAST)/$(TOP).v
 DATABASE_placed := $(BUILD)/place/$(TOP).odb
@@ -418,10 +446,10 @@ check-gating:
 POWER_CHECK = $(CHECKS)/power/$(POWER_STAGE)
 IDLE_FROM_PS := 100000
 
-$(POWER_CHECK)/full/pins.saif: $(NETLIST_$(POWER_STAGE)) tb/ccc_model_pkg.sv tb/tianguan_ccc_tb.sv \
+$(POWER_CHECK)/full/pins.saif: $(NETLIST_$(POWER_STAGE)) $(BENCH_FILES) \
   scripts/check_power_window.sv scripts/check_power_window.py scripts/check_activity.py
 	python3 scripts/check_sim_files.py --netlist $(NETLIST_$(POWER_STAGE)) --out $(POWER_CHECK)/full \
-	  --bench tb/ccc_model_pkg.sv --bench tb/tianguan_ccc_tb.sv --bench scripts/check_power_window.sv
+	  $(addprefix --bench ,$(BENCH_FILES)) --bench scripts/check_power_window.sv
 	$(GATE_SIMULATION) -f $(POWER_CHECK)/full/files.f --top tianguan_ccc_tb +test=workload 2>&1 | tee $(POWER_CHECK)/full/bench.log
 	window=$$(python3 scripts/check_power_window.py $(POWER_CHECK)/full/bench.log); \
 	read -r start_ps end_ns <<< "$$window"; \
@@ -575,33 +603,33 @@ check-clocks-bad:
 
 # The hand-off set: views against each other and against the final layout, manifest, scan chain
 # description against the netlist, timing reports, power and the shift simulation
-check-views: $(BUILD)/handoff/MANIFEST $(BUILD)/$(LAST)/$(TOP).def
-	python3 scripts/check_views.py $(BUILD)/handoff --handoff --run $(HANDOFF_RUN) --def $(BUILD)/$(LAST)/$(TOP).def
+check-views: $(OUT_DIR)/handoff/MANIFEST $(BUILD)/$(LAST)/$(TOP).def
+	python3 scripts/check_views.py $(OUT_DIR)/handoff --handoff --run $(HANDOFF_RUN) --def $(BUILD)/$(LAST)/$(TOP).def
 
 # The same check on a copy whose FF Liberty is the SS one, whose LEF misnames rec_ready, whose
 # chain description has lost chain 5's tenth flop, which lacks the capture hold report at FF and
 # holds a file that the manifest does not list, asking for another run than the manifest names.
 # It must fail on exactly those, and on the sizes and hashes of the changed files.
-VIEWS_BAD := $(BUILD)/views_bad
+VIEWS_BAD := $(OUT_DIR)/views_bad
 
-check-views-bad: $(BUILD)/handoff/MANIFEST $(BUILD)/$(LAST)/$(TOP).def
-	rm -rf $(VIEWS_BAD); cp -r $(BUILD)/handoff $(VIEWS_BAD)
+check-views-bad: $(OUT_DIR)/handoff/MANIFEST $(BUILD)/$(LAST)/$(TOP).def
+	rm -rf $(VIEWS_BAD); cp -r $(OUT_DIR)/handoff $(VIEWS_BAD)
 	cp $(VIEWS_BAD)/$(TOP)_SS.lib $(VIEWS_BAD)/$(TOP)_FF.lib
 	sed -i '0,/PIN rec_ready$$/s//PIN rec_readyX/' $(VIEWS_BAD)/$(TOP).lef
 	sed -i '/^flop 5 10 /d' $(VIEWS_BAD)/$(TOP)_scan_chains.txt
 	rm $(VIEWS_BAD)/timing/capture/FF/hold.rpt
 	echo stray > $(VIEWS_BAD)/notes.txt
 	if python3 scripts/check_views.py $(VIEWS_BAD) --handoff --run $(HANDOFF_RUN)-other --def $(BUILD)/$(LAST)/$(TOP).def \
-	  > $(BUILD)/views_bad.log; then exit 1; fi
-	test $$(grep -c '^FAIL' $(BUILD)/views_bad.log) -eq 8
-	grep -q '^FAIL: the manifest names run $(HANDOFF_RUN)-other (it names $(HANDOFF_RUN))' $(BUILD)/views_bad.log
-	grep -q "^FAIL: LEF pins equal the netlist's .* (missing \['rec_ready'\]" $(BUILD)/views_bad.log
-	grep -q '^FAIL: each corner has its own delays' $(BUILD)/views_bad.log
-	grep -q "^FAIL: the manifest lists every file .* (unlisted \['notes.txt'\])" $(BUILD)/views_bad.log
-	grep -q "^FAIL: every listed file exists .* (absent or empty \['timing/capture/FF/hold.rpt'\])" $(BUILD)/views_bad.log
-	grep -q "^FAIL: every listed file has the recorded size and hash (differ \['$(TOP).lef', '$(TOP)_FF.lib', '$(TOP)_scan_chains.txt'\])" $(BUILD)/views_bad.log
-	grep -q '^FAIL: the scan chain description agrees .* (chain 5 positions are not 1 to 734; chain 5 has 734 flops listed against 735' $(BUILD)/views_bad.log
-	grep -q '^FAIL: timing of capture at FF: .* (hold.rpt absent or empty)' $(BUILD)/views_bad.log
+	  > $(OUT_DIR)/views_bad.log; then exit 1; fi
+	test $$(grep -c '^FAIL' $(OUT_DIR)/views_bad.log) -eq 8
+	grep -q '^FAIL: the manifest names run $(HANDOFF_RUN)-other (it names $(HANDOFF_RUN))' $(OUT_DIR)/views_bad.log
+	grep -q "^FAIL: LEF pins equal the netlist's .* (missing \['rec_ready'\]" $(OUT_DIR)/views_bad.log
+	grep -q '^FAIL: each corner has its own delays' $(OUT_DIR)/views_bad.log
+	grep -q "^FAIL: the manifest lists every file .* (unlisted \['notes.txt'\])" $(OUT_DIR)/views_bad.log
+	grep -q "^FAIL: every listed file exists .* (absent or empty \['timing/capture/FF/hold.rpt'\])" $(OUT_DIR)/views_bad.log
+	grep -q "^FAIL: every listed file has the recorded size and hash (differ \['$(TOP).lef', '$(TOP)_FF.lib', '$(TOP)_scan_chains.txt'\])" $(OUT_DIR)/views_bad.log
+	grep -q '^FAIL: the scan chain description agrees .* (chain 5 positions are not 1 to 734; chain 5 has 734 flops listed against 735' $(OUT_DIR)/views_bad.log
+	grep -q '^FAIL: timing of capture at FF: .* (hold.rpt absent or empty)' $(OUT_DIR)/views_bad.log
 
 # Worst setup and hold path of every mode and corner of the last sign-off run, and the
 # functional setup slack at SS
@@ -634,15 +662,15 @@ own-checks:
 # main figures with runs/signoff.csv; after a change that moves them, RECORD=1 writes them there
 # instead.
 SIGNOFF_JOBS := 6
-SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)
+SIGNOFF_OUT := $(BUILD)/signoff/$(SIGNOFF_NAME)
 RECORD :=
 
 signoff: $(BUILD)/$(LAST)/$(TOP).def $(BUILD)/$(LAST)/$(TOP).gds
 	status=0; \
-	$(MAKE) own-checks > $(BUILD)/own-checks.log 2>&1 & checks=$$!; \
+	$(MAKE) own-checks > $(OUT_DIR)/own-checks.log 2>&1 & checks=$$!; \
 	$(SIGNOFF) $(CONFIG) -j $(SIGNOFF_JOBS) $(if $(RECORD),--record) || status=1; \
 	wait $$checks || status=1; \
-	grep '^own-checks:' $(BUILD)/own-checks.log || status=1; \
+	grep '^own-checks:' $(OUT_DIR)/own-checks.log || status=1; \
 	$(MAKE) worst-paths || status=1; \
 	test $$status -eq 0
 
@@ -657,10 +685,10 @@ release: $(BUILD)/$(LAST)/$(TOP).def $(BUILD)/$(LAST)/$(TOP).gds
 	$(MAKE) -j $(TIMING_JOBS) timing-reports
 	$(MAKE) handoff HANDOFF_RUN=$(RELEASE_RUN)
 	status=0; \
-	$(MAKE) own-checks HANDOFF_RUN=$(RELEASE_RUN) > $(BUILD)/own-checks.log 2>&1 & checks=$$!; \
+	$(MAKE) own-checks HANDOFF_RUN=$(RELEASE_RUN) > $(OUT_DIR)/own-checks.log 2>&1 & checks=$$!; \
 	$(SIGNOFF) $(CONFIG) -j $(SIGNOFF_JOBS) --release || status=1; \
 	wait $$checks || status=1; \
-	grep '^own-checks:' $(BUILD)/own-checks.log || status=1; \
+	grep '^own-checks:' $(OUT_DIR)/own-checks.log || status=1; \
 	$(MAKE) worst-paths || status=1; \
 	$(MAKE) compare-handoff-timing || status=1; \
 	test $$status -eq 0
@@ -676,17 +704,17 @@ release: $(BUILD)/$(LAST)/$(TOP).def $(BUILD)/$(LAST)/$(TOP).gds
 # ir/, so that build/checks/ir/func/report.txt becomes ir/func/report.txt.
 .PHONY: handoff timing-reports
 
-HANDOFF := $(BUILD)/handoff
+HANDOFF := $(OUT_DIR)/handoff
 HANDOFF_RUN := unnamed
 HANDOFF_MODES := func shift capture
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_IR = $(foreach mode,$(IR_MODES),$(addprefix $(IR_CHECK)/$(mode)/,report.txt map.png ir.log))
 HANDOFF_IR_GENERATOR := scripts/check_ir.tcl
 
-TIMING_REPORTS := $(BUILD)/timing
+TIMING_REPORTS := $(OUT_DIR)/timing
 TIMING_JOBS := 9
 TIMING_SUMMARIES := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(TIMING_REPORTS)/$(mode)/$(corner)/summary.txt))
-CHAIN_DESCRIPTION := $(BUILD)/chains/$(TOP)_scan_chains.txt
+CHAIN_DESCRIPTION := $(OUT_DIR)/chains/$(TOP)_scan_chains.txt
 
 # One session for each mode and corner, in the routed-design check's timer on the DEF and the
 # extraction's SPEF, so that the reports read the sign-off's slack. make -j runs them side by side.
@@ -704,7 +732,7 @@ timing-reports: $(TIMING_SUMMARIES)
 # which lacks the shift summary at TT, and must fail on exactly those two.
 .PHONY: compare-handoff-timing compare-handoff-timing-bad
 
-HANDOFF_TIMING_BAD := $(BUILD)/handoff_timing_bad
+HANDOFF_TIMING_BAD := $(OUT_DIR)/handoff_timing_bad
 
 compare-handoff-timing: $(TIMING_SUMMARIES)
 	mkdir -p $(CHECKS)
@@ -737,21 +765,21 @@ $(POWER_CHECK)/power.log: $(NETLIST_$(POWER_STAGE)) $(DATABASE_$(POWER_STAGE))
 $(IR_CHECK)/%/report.txt $(IR_CHECK)/%/map.png $(IR_CHECK)/%/ir.log: $(NETLIST_$(POWER_STAGE)) $(DATABASE_$(POWER_STAGE)) $(SCAN_CHAINS)
 	$(MAKE) check-ir-$*
 
-$(BUILD)/scan/shift.log: $(SCAN_NETLIST) $(SCAN_CHAINS)
+$(OUT_DIR)/scan/shift.log: $(SCAN_NETLIST) $(SCAN_CHAINS)
 	$(MAKE) scan-sim
 
-$(HANDOFF)/MANIFEST: $(BUILD)/views/$(TOP).lef $(CHAIN_DESCRIPTION) $(TIMING_SUMMARIES) $(POWER_CHECK)/power.log \
-  $(BUILD)/scan/shift.log $(HANDOFF_IR) scripts/handoff_manifest.py
+$(HANDOFF)/MANIFEST: $(OUT_DIR)/views/$(TOP).lef $(CHAIN_DESCRIPTION) $(TIMING_SUMMARIES) $(POWER_CHECK)/power.log \
+  $(OUT_DIR)/scan/shift.log $(HANDOFF_IR) scripts/handoff_manifest.py
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/power $(HANDOFF)/scan
-	cp $(addprefix $(BUILD)/views/$(TOP),.gds .lef .v .spef _SS.lib _TT.lib _FF.lib _func.sdc _shift.sdc _capture.sdc) $(HANDOFF)/
+	cp $(addprefix $(OUT_DIR)/views/$(TOP),.gds .lef .v .spef _SS.lib _TT.lib _FF.lib _func.sdc _shift.sdc _capture.sdc) $(HANDOFF)/
 	cp $(CHAIN_DESCRIPTION) $(HANDOFF)/
 	for summary in $(TIMING_SUMMARIES); do \
 	  folder=$(HANDOFF)/timing/$${summary#$(TIMING_REPORTS)/}; folder=$${folder%/summary.txt}; \
 	  mkdir -p $$folder; cp $$(dirname $$summary)/{summary.txt,setup.rpt,hold.rpt,clocks.txt} $$folder/; \
 	done
 	cp $(POWER_CHECK)/{full_load_power.txt,idle_power.txt,power.log} $(HANDOFF)/power/
-	cp $(BUILD)/scan/shift.log $(HANDOFF)/scan/
+	cp $(OUT_DIR)/scan/shift.log $(HANDOFF)/scan/
 	for file in $(HANDOFF_IR); do \
 	  relative=$${file#$(CHECKS)/}; copy=$(HANDOFF)/ir/$${relative#ir/}; \
 	  mkdir -p $$(dirname $$copy); cp $$file $$copy; \

@@ -81,10 +81,12 @@ proc start_of {inst} {
   list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]
 }
 
-# Margins as in release 1.2's layout, in ps: 26 of functional setup, 6 of hold and 9 from ports
-# (flow/eco.tcl gives the reasons). Before the patch this timer read 26.1 and 6.0 at worst, so a
-# repair to these margins acts on the patch's paths alone.
-set setup_margin 26.0
+# Margins, in ps: 6 of hold and 9 from ports, as in release 1.2's layout (flow/eco.tcl gives the
+# reasons), and 30 of functional setup. Release 1.2's layout worked to 26 and kept 25.9 at the
+# sign-off; the patch's read select lost 1 ps more between this timer before routing and the
+# extracted layout, so its paths work to 4 ps more. Before the patch this timer read 26.1 and 6.0
+# at worst.
+set setup_margin 30.0
 set hold_margin 6.0
 set port_hold_margin 9.0
 
@@ -133,6 +135,8 @@ proc driver_slack {net} {
 
 # Start cells stay locked while a round places and repairs, and dont_touch while it repairs, so
 # that only added cells move or change.
+set protected {}
+
 proc hold_start {} {
   set ::locked {}
   foreach inst [$::block getInsts] {
@@ -148,9 +152,10 @@ proc release_start {} {
   foreach inst $::locked {
     $inst setPlacementStatus PLACED
   }
-  foreach inst [$::block getInsts] {
-    $inst setDoNotTouch 0
+  foreach object $::protected {
+    $object setDoNotTouch 0
   }
+  set ::protected {}
 }
 
 # Repair
@@ -160,8 +165,25 @@ proc release_start {} {
 proc repair_patch {} {
   global setup_margin eco_hold_buffer short_before
   foreach inst [$::block getInsts] {
-    if {[dict exists $::start [$inst getName]]} {
+    if {[dict exists $::start [$inst getName]] && ![$inst isDoNotTouch]} {
       $inst setDoNotTouch 1
+      lappend ::protected $inst
+    }
+  }
+  # Nets that no added cell touches stay as they are too, so that the repair works on the patch's
+  # paths alone, even with a margin above what some start paths have.
+  foreach net [$::block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set touched 0
+    foreach iterm [$net getITerms] {
+      if {![dict exists $::start [[$iterm getInst] getName]]} {
+        set touched 1
+        break
+      }
+    }
+    if {!$touched && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend ::protected $net
     }
   }
   report_worst_slack -max -digits 1
@@ -179,10 +201,13 @@ proc repair_patch {} {
       # a start cell's pin takes the buffer, while the cell itself stays as it is
       set pin [get_pins $name]
       set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-      set protected [$inst isDoNotTouch]
+      set net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
+      set protected [list [$inst isDoNotTouch] [$net isDoNotTouch]]
       $inst setDoNotTouch 0
+      $net setDoNotTouch 0
       insert_buffer -buffer_cell $eco_hold_buffer -load_pins $pin -buffer_name eco1_hold -net_name eco1_hold
-      $inst setDoNotTouch $protected
+      $inst setDoNotTouch [lindex $protected 0]
+      $net setDoNotTouch [lindex $protected 1]
       note "hold buffer in front of $name ([format %.2f $slack] ps)"
       incr buffered
     }

@@ -132,10 +132,12 @@ class Signatures:
 
     def __init__(self):
         self.ids = {}
+        self.keys = []
 
     def intern(self, key):
         if key not in self.ids:
             self.ids[key] = len(self.ids)
+            self.keys.append(key)
         return self.ids[key]
 
     def of(self, netlist, outputs):
@@ -159,8 +161,12 @@ class Signatures:
                     stack.pop()
                     continue
                 master, pins = netlist.cells[name]
-                if SEQUENTIAL.match(master) or master.startswith('TIE'):
-                    memo[current] = self.intern(('leaf', name if not master.startswith('TIE') else '', function(master), pin))
+                if master.startswith('TIE'):
+                    memo[current] = self.intern(('tie', function(master)))
+                    stack.pop()
+                    continue
+                if SEQUENTIAL.match(master):
+                    memo[current] = self.intern(('leaf', name, pin))
                     stack.pop()
                     continue
                 inputs = sorted((p, n) for p, n in pins.items() if not is_output(outputs, master, p))
@@ -168,7 +174,14 @@ class Signatures:
                 if missing:
                     stack.extend(missing)
                     continue
-                memo[current] = self.intern((function(master), pin, tuple((p, memo[n]) for p, n in inputs)))
+                kind = function(master)
+                # buffers and inverter pairs, which layout repair adds, carry their input's signature
+                if kind in ('BUF', 'HB'):
+                    memo[current] = memo[inputs[0][1]]
+                elif kind == 'INV' and self.keys[memo[inputs[0][1]]][0] == 'INV':
+                    memo[current] = self.keys[memo[inputs[0][1]]][2][0][1]
+                else:
+                    memo[current] = self.intern((kind, pin, tuple((p, memo[n]) for p, n in inputs)))
                 stack.pop()
             return memo[net]
 
@@ -182,6 +195,7 @@ def main():
     parser.add_argument('--layout', required=True, help='netlist of the routed database')
     parser.add_argument('--liberty', action='append', required=True)
     parser.add_argument('--out', required=True)
+    parser.add_argument('--frozen-except', help='sign-off configuration part that lists the replaced cells')
     arguments = parser.parse_args()
 
     outputs = read_directions(arguments.liberty)
@@ -192,6 +206,7 @@ def main():
     signatures = Signatures()
     base_signature, _ = signatures.of(base, outputs)
     patched_signature, _ = signatures.of(patched, outputs)
+    layout_signature, _ = signatures.of(layout, outputs)
 
     # End points: inputs of registers, clock gates and macros, and output ports
     def end_points(netlist):
@@ -213,7 +228,9 @@ def main():
         sys.exit(f'functional patch: the patched netlist lost end points, such as {removed_points[0]}')
 
     # Nets of the base netlist by signature, kept where the database still carries the net with the
-    # same driver, or, for an input port, the port's buffer output
+    # same structure, buffers and inverter pairs aside (layout repair can turn a net's polarity
+    # round behind an inverter pair and keep its name), or, for an input port, the port's buffer
+    # output
     reusable = {}
     for net in base.driver:
         key = base_signature(net)
@@ -228,7 +245,7 @@ def main():
             elif layout.driver.get(net) == ('port', net):
                 reusable[key] = net
             continue
-        if layout.driver.get(net, (None,))[0] == source[0]:
+        if net in layout.driver and layout_signature(net) == key:
             reusable[key] = net
 
     base_by_signature = {}
@@ -421,6 +438,18 @@ def main():
             handle.write(f'reconnect {name} {pin} {kind} {net}\n')
         for name in removed:
             handle.write(f'remove {name} {layout.cells[name][0]}\n')
+
+    if arguments.frozen_except:
+        with open(arguments.frozen_except, 'w') as handle:
+            handle.write('# Cells of release 1.2 that the records counter ECO replaces, written by eco/functional_patch.py\n')
+            handle.write('[frozen]\n')
+            handle.write('reason = "the cells of release 1.2 that the patch replaces, the read select of the configuration '
+                         'registers among them, whose cones the patched synthesis gives anew; they are removed, and nothing '
+                         'else is"\n')
+            handle.write('except = [\n')
+            for name in sorted(removed):
+                handle.write(f'  "{name}",\n')
+            handle.write(']\n')
 
     counts = collections.Counter('register' if SEQUENTIAL.match(m) else 'logic' for m in new_cells.values())
     print(f'functional patch: {len(changed)} changed end points, {len(new_points)} new end points')

@@ -136,7 +136,7 @@ dict for {name slack} $critical_nets {
   }
   set index [dict size $taps]
   set tap [odb::dbInst_create $block $tap_master eco1_tap_$index]
-  set tap_net [odb::dbNet_create $block eco1_tap_$index]
+  set tap_net [odb::dbNet_create $block eco1_tap_net_$index]
   [$tap findITerm A] connect $net
   [$tap findITerm Y] connect $tap_net
   foreach iterm $loads {

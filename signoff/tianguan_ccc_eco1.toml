@@ -1,7 +1,7 @@
 # tianguan-ccc release 1.3 sign-off: the records counter, added to release 1.2's routed layout as
 # an ECO. The limits are the specification's, unchanged; the RTL and testbench are the frozen ones
 # with the patches of eco/ applied, and the layout is the ECO's.
-include = ["signoff/tianguan_ccc.limits.toml", "signoff/power_sources.toml"]
+include = ["signoff/tianguan_ccc.limits.toml", "signoff/power_sources.toml", "signoff/tianguan_ccc_eco1_except.toml"]
 design = "eco/design.json"
 patience = 4
 
@@ -15,7 +15,8 @@ gds = "build/eco1/final/tianguan_ccc.gds"
 layout = "build/eco1/final/tianguan_ccc.def"
 
 # Release 1.2's final layout is the start. Its ports, pin shapes and order and its outline stay, and
-# no start cell moves.
+# no start cell moves. The cells that the patch replaces are listed, with the reason, in the part
+# that the patch step writes (signoff/tianguan_ccc_eco1_except.toml, held to the built one below).
 [frozen]
 start = "build/eco/tianguan_ccc.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
@@ -149,3 +150,7 @@ to_ns = "traffic_end_ns"
 [[rebuilt]]
 committed = "signoff/power_sources.toml"
 built = "build/floorplan/power_sources.toml"
+
+[[rebuilt]]
+committed = "signoff/tianguan_ccc_eco1_except.toml"
+built = "build/eco1/patch/frozen_except.toml"
