@@ -1,0 +1,258 @@
+diff --git a/tb/ccc_model_pkg.sv b/tb/ccc_model_pkg.sv
+index 89092ff..a2757dc 100644
+--- a/tb/ccc_model_pkg.sv
++++ b/tb/ccc_model_pkg.sv
+@@ -36,6 +36,7 @@ package ccc_model_pkg;
+     bit [63:0]       trk_data;
+     bit              rec_valid;
+     bit              rec_ready;
++    bit              rec_last;
+   } port_sample_t;
+ 
+   // a batch whose last read has been launched
+@@ -119,6 +120,11 @@ package ccc_model_pkg;
+     return value > 65535 ? 16'hFFFF : value[15:0];
+   endfunction
+ 
++  // RECORDS_SENT wraps, so a read is placed between two counts modulo 2^32
++  function automatic bit records_between(bit [31:0] value, bit [31:0] floor, bit [31:0] ceiling);
++    return value - floor <= ceiling - floor;
++  endfunction
++
+   function automatic bit [23:0] saturate_weighted(longint value);
+     if (value > 64'sd8388607)
+       return 24'h7F_FFFF;
+@@ -346,6 +352,9 @@ package ccc_model_pkg;
+     int trk_excess;
+     int trk_boundary;
+ 
++    // records whose second beat has transferred since the last core reset
++    bit [31:0] records_sent;
++
+     // bin writer
+     typedef enum {DISCARD, IDLE, ACTIVE, DONE} stream_state_e;
+     stream_state_e stream_state[2];
+@@ -450,6 +459,7 @@ package ccc_model_pkg;
+       complete_bins.delete();
+       open_tracks.delete();
+       expected.delete();
++      records_sent = '0;
+       clear_counters();
+       resync();
+     endfunction
+@@ -499,6 +509,8 @@ package ccc_model_pkg;
+ 
+       if (sample.rec_valid && sample.rec_ready && !lost)
+         outstanding--;
++      if (sample.rec_valid && sample.rec_ready && sample.rec_last)
++        records_sent++;
+ 
+       bin_writer(now, sample);
+       track_input(now, sample);
+diff --git a/tb/tianguan_ccc_tb.sv b/tb/tianguan_ccc_tb.sv
+index ba7e54b..aa5d301 100644
+--- a/tb/tianguan_ccc_tb.sv
++++ b/tb/tianguan_ccc_tb.sv
+@@ -163,6 +163,14 @@ module tianguan_ccc_tb;
+   int         fast_access_worst = 0;
+   int         workload_events = 0;
+ 
++  // RECORDS_SENT reads
++  int         core_resets = 0;
++  int         resets_at_request = 0;
++  bit [31:0]  records_at_request = '0;
++  bit [31:0]  records_at_ack = '0;
++  int         records_reads = 0;
++  int         records_reads_moving = 0;
++
+   initial begin
+     bin_data[0] = '0;
+     bin_data[1] = '0;
+@@ -399,6 +407,7 @@ module tianguan_ccc_tb;
+     sample.trk_data    = trk_data;
+     sample.rec_valid   = rec_valid;
+     sample.rec_ready   = rec_ready;
++    sample.rec_last    = rec_last;
+ 
+     // Handshake outputs fall with the pin. The logic leaves reset at the third edge after the
+     // pin rises and the outputs rise at the fourth, so the first transfer is at the fifth.
+@@ -462,6 +471,7 @@ module tianguan_ccc_tb;
+ 
+     core_pin_fell = 1'b0;
+     if (first_low) begin
++      core_resets++;
+       model.core_reset(edge_count);
+       configs.restart(edge_count);
+       restart_checker();
+@@ -595,6 +605,8 @@ module tianguan_ccc_tb;
+     reg_wdata = data;
+     reg_req   = 1'b1;
+     request_in_core_reset = !core_rst_n || core_in_reset;
++    records_at_request    = model.records_sent;
++    resets_at_request     = core_resets;
+     version   = write ? configs.begin_write(edge_count, address, data) : -1;
+     completed = 1'b0;
+     read_data = '0;
+@@ -619,7 +631,8 @@ module tianguan_ccc_tb;
+         return;
+       end
+     end
+-    read_data = reg_rdata;
++    read_data      = reg_rdata;
++    records_at_ack = model.records_sent;
+     configs.complete(version, edge_count);
+     reg_last_wait = waited;
+     if (expect_fast && !request_in_core_reset && !test_mode) begin
+@@ -687,6 +700,36 @@ module tianguan_ccc_tb;
+     reg_expect(12'h015, 32'(model.trk_offgrid), "TRK_OFFGRID");
+     reg_expect(12'h016, 32'(model.trk_excess), "TRK_EXCESS");
+     reg_expect(12'h017, 32'(model.trk_boundary), "TRK_BOUNDARY");
++    reg_expect(12'h018, model.records_sent, "RECORDS_SENT");
++  endtask
++
++  // The core side takes the count at an edge between the request and reg_ack, so a read lies
++  // between the records seen at those two times. A core reset in between restarts the count.
++  task automatic check_records_sent(string name);
++    bit [31:0] data, floor;
++    reg_read(12'h018, data);
++    floor = core_resets == resets_at_request ? records_at_request : '0;
++    records_reads++;
++    if (records_at_ack != floor)
++      records_reads_moving++;
++    if (!records_between(data, floor, records_at_ack))
++      fail($sformatf("%s (018) reads %0d, expected %0d to %0d", name, data, floor, records_at_ack));
++  endtask
++
++  // wait_idle, reading RECORDS_SENT every few register clock periods meanwhile
++  task automatic wait_idle_reading(int limit = 40000);
++    bit drained;
++    drained = 1'b0;
++    fork
++      begin
++        wait_idle(limit);
++        drained = 1'b1;
++      end
++      while (!drained) begin
++        check_records_sent("RECORDS_SENT while records are sent");
++        repeat ($urandom_range(12, 2)) @(posedge reg_domain_clk);
++      end
++    join
+   endtask
+ 
+   // stimulus
+@@ -968,7 +1011,7 @@ module tianguan_ccc_tb;
+       end
+       send_tracks(tag + 8'(n), eta, phi, 0, 1'b1, 15);
+     end
+-    wait_idle(80000);
++    wait_idle_reading(80000);
+   endtask
+ 
+   task automatic run_directed();
+@@ -1099,7 +1142,7 @@ module tianguan_ccc_tb;
+     rec_hold_low = 1'b1;
+     wait_edges(3 * EVENT_PERIOD);
+     rec_hold_low = 1'b0;
+-    wait_idle(60000);
++    wait_idle_reading(60000);
+ 
+     // single-edge stalls
+     rec_ready_percent = 70;
+@@ -1110,7 +1153,7 @@ module tianguan_ccc_tb;
+       send_bins(tag + 8'(n), PROFILE_RANDOM, base + EVENT_PERIOD * n);
+       send_tracks(tag + 8'(n), eta, phi, base + EVENT_PERIOD * n);
+     end
+-    wait_idle(60000);
++    wait_idle_reading(60000);
+   endtask
+ 
+   task automatic run_framing();
+@@ -1229,10 +1272,12 @@ module tianguan_ccc_tb;
+     if (data[3:0] != 4'(lanes))
+       fail("INFO changed by a write");
+     reg_write(12'h010, 32'h1234);
++    reg_write(12'h018, 32'hFFFF_FFFF);
++    check_records_sent("RECORDS_SENT after a write");
+     reg_write(12'h0FF, 32'hFFFF_FFFF);
+     reg_write(12'h118, 32'hFFFF_FFFF);
+     reg_write(12'h20C, 32'hFFFF_FFFF);
+-    unused = '{12'h003, 12'h018, 12'h0FF, 12'h118, 12'h20C, 12'h300, 12'hFFF};
++    unused = '{12'h003, 12'h019, 12'h0FF, 12'h118, 12'h20C, 12'h300, 12'hFFF};
+     foreach (unused[i])
+       reg_expect(unused[i], 32'h0, "unused address");
+     reg_expect(12'h001, 32'h0, "CONTROL");
+@@ -1345,7 +1390,8 @@ module tianguan_ccc_tb;
+       @(posedge port_clk);
+     core_reset_pulse(6);
+     restart_sources(tag + 8'd2, 0);
+-    reg_expect(12'h205, 32'h0, "THRESHOLD[5] just after a core reset");
++    reg_expect(12'h018, 32'h0, "RECORDS_SENT just after a core reset");
++    reg_expect(12'h205, 32'h0, "THRESHOLD[5] after a core reset");
+     tag = tag + 8'd3;
+     base = edge_count + 20;
+     for (int n = 0; n < 3; n++) begin
+@@ -1356,18 +1402,21 @@ module tianguan_ccc_tb;
+     load_config(target);
+     wait_idle();
+ 
+-    // the shortest reset while tiles are committed, then one more event
++    // the shortest reset while tiles are committed, just after a record's second beat, then
++    // one more event
+     tag  = tag + 8'd3;
+     base = edge_count + 20;
+     for (int n = 0; n < 2; n++) begin
+       spread_positions(2 * lanes, n, eta, phi);
+-      send_bins(tag + 8'(n), PROFILE_RANDOM, base + EVENT_PERIOD * n);
+-      send_tracks(tag + 8'(n), eta, phi, base + EVENT_PERIOD * n);
++      send_bins(tag + 8'(n), PROFILE_RANDOM, base);
++      send_tracks(tag + 8'(n), eta, phi, base);
+     end
+-    while (!(model.writing != null && model.writing.tag == tag + 8'd1 && model.beat_count[0] > 100))
+-      @(posedge port_clk);
++    while (!(model.writing != null && model.writing.tag == tag + 8'd1 && model.beat_count[0] > 60
++             && rec_valid && rec_last))
++      @(negedge port_clk);
+     core_reset_glitch();
+     restart_sources(tag + 8'd1, 0);
++    reg_expect(12'h018, 32'h0, "RECORDS_SENT just after the shortest core reset");
+     spread_positions(2 * lanes, 2, eta, phi);
+     send_bins(tag + 8'd2, PROFILE_RANDOM, 0);
+     send_tracks(tag + 8'd2, eta, phi, 0);
+@@ -1430,8 +1479,12 @@ module tianguan_ccc_tb;
+     // register port reset in mid-traffic, then a read in the first reg_clk period after it
+     wait_for_starts(2);
+     wait_edges(200);
++    while (model.records_sent == 0)
++      @(posedge port_clk);
++    check_records_sent("RECORDS_SENT before a register port reset");
+     reg_reset_pulse(4);
+     reg_expect(12'h107, {7'h0, target.mask[7]}, "MASK[7] just after a register port reset");
++    check_records_sent("RECORDS_SENT after a register port reset");
+     reg_read(12'h010, data);
+     wait_idle();
+     check_counters();
+@@ -1575,6 +1628,7 @@ module tianguan_ccc_tb;
+     core_rst_n = 1'b1;
+     restart_sources(tag + 8'd2, 0);
+     reg_expect(12'h000, 32'(lanes), "INFO after test mode");
++    reg_expect(12'h018, 32'h0, "RECORDS_SENT after test mode");
+     defaults = new();
+     check_config(defaults);
+     random_positions(lanes + 2, eta, phi);
+@@ -1605,6 +1659,7 @@ module tianguan_ccc_tb;
+     model.lanes = lanes;
+     reg_expect(12'h002, 32'h3, "STATUS after reset");
+     reg_expect(12'h001, 32'h0, "CONTROL after reset");
++    reg_expect(12'h018, 32'h0, "RECORDS_SENT after reset");
+ 
+     send_bin_marker(0, 8'h0, 0);
+     send_bin_marker(1, 8'h0, 0);
+@@ -1626,6 +1681,8 @@ module tianguan_ccc_tb;
+     $display("SUMMARY counters since the last core reset or clear: events %0d, bad %0d, resync %0d, bins dropped %0d, tracks dropped %0d, off grid %0d, excess %0d, boundary %0d",
+              model.events_paired, model.bin_bad, model.bin_resync, model.bin_dropped, model.trk_dropped,
+              model.trk_offgrid, model.trk_excess, model.trk_boundary);
++    $display("SUMMARY records sent since the last core reset %0d; %0d bounded RECORDS_SENT reads, %0d with a record inside the read",
++             model.records_sent, records_reads, records_reads_moving);
+ 
+     if (test_name == "workload") begin
+       starts = model.start_edges.size();
