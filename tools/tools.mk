@@ -15,6 +15,10 @@ PATH_REPORT = laypnr -exit $(PATH_REPORT_SCRIPT)
 # blocks, and with a time unit for the netlist, which sets none
 GATE_SIMULATION = poppy sim -nospecify --threads 4 --timescale 1ns/1ps
 
+# RTL simulation: poppy compiles the sources and runs them at once, with a time unit for the files
+# that set none
+RTL_SIMULATION = poppy sim --threads 4 --timescale 1ns/1ps
+
 # Switching activity of one instance as SAIF, from a time in ps on: $(call ACTIVITY,FILE,INSTANCE,START).
 # The simulator writes the nets of the instance's own level, not the pins of the cells below it.
 ACTIVITY = --activity $(1) --activity-scope $(2) --activity-from $(3)
