@@ -404,7 +404,7 @@ compare-slack-bad:
 # The targets that the sign-off does not measure, on the netlists and databases of these stages.
 # POWER_STAGE picks the layout for the idle power and drop checks, CLOCK_STAGE the one for
 # the clock check.
-.PHONY: check-xstate check-slvt check-gating check-idle-power check-idle-power-report check-ir check-ir-bad check-clocks check-clocks-bad check-views check-views-bad
+.PHONY: check-xstate check-idle-gates check-idle-gates-bad check-slvt check-gating check-idle-power check-idle-power-report check-ir check-ir-bad check-clocks check-clocks-bad check-views check-views-bad
 
 CHECKS := $(OUT_DIR)/checks
 NETLIST_synth := $(SYNTH_DIR)/$(TOP).v
@@ -427,6 +427,32 @@ check-xstate-%:
 	python3 scripts/check_sim_files.py --netlist $(NETLIST_$*) --out $(CHECKS)/xstate/$* --bench scripts/check_idle_tb.sv
 	$(GATE_SIMULATION) -f $(CHECKS)/xstate/$*/files.f --top idle_tb +stage=$* 2>&1 | tee $(CHECKS)/xstate/$*/idle.log
 	grep -q '^idle: pass' $(CHECKS)/xstate/$*/idle.log
+
+# Clock gates closed in idle, on the ECO's RTL
+# The idle run of the patched RTL with every clock gate watched, from 200 core cycles after both
+# resets. check-idle-gates-bad holds the record writer's send gate open in a copy of that RTL,
+# which must fail on that gate alone.
+IDLE_GATES := $(CHECKS)/idle_gates
+IDLE_GATES_BENCH := $(sort $(wildcard models/*.sv)) $(ECO1)/src/tb/kit_cells.sv scripts/check_idle_tb.sv \
+  scripts/check_idle_gates.sv
+IDLE_GATES_RUN := --top idle_tb --top idle_gates +cycles=2000 +stage=rtl
+
+check-idle-gates: $(ECO1)/src/patched
+	mkdir -p $(IDLE_GATES)
+	$(RTL_SIMULATION) $(ECO1_SOURCES) $(IDLE_GATES_BENCH) $(IDLE_GATES_RUN) 2>&1 | tee $(IDLE_GATES)/idle.log
+	grep -q '^idle gates: pass' $(IDLE_GATES)/idle.log
+
+check-idle-gates-bad: $(ECO1)/src/patched
+	rm -rf $(IDLE_GATES)/bad; mkdir -p $(IDLE_GATES)/bad
+	cp -r $(ECO1)/src/rtl $(IDLE_GATES)/bad/
+	sed -i -e "s/(reset | produce)/(1'b1)/" $(IDLE_GATES)/bad/rtl/record_writer.sv
+	test $$(diff $(ECO1)/src/rtl/record_writer.sv $(IDLE_GATES)/bad/rtl/record_writer.sv | grep -c '^>') -eq 1
+	grep -A2 'u_send_gate (' $(IDLE_GATES)/bad/rtl/record_writer.sv | grep -q "(1'b1)"
+	if $(RTL_SIMULATION) $(addprefix $(IDLE_GATES)/bad/,$(SOURCES)) $(IDLE_GATES_BENCH) $(IDLE_GATES_RUN) \
+	  > $(IDLE_GATES)/bad/idle.log 2>&1; then exit 1; fi
+	grep 'idle gates: ' $(IDLE_GATES)/bad/idle.log
+	grep -q '^idle gates: idle_tb.dut.u_record_writer.u_send_gate.u_edges passed' $(IDLE_GATES)/bad/idle.log
+	grep -q 'idle gates: fail, 1 of ' $(IDLE_GATES)/bad/idle.log
 
 # SLVT share of the standard cells
 SLVT_STAGES := placed final
