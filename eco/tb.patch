@@ -50,7 +50,7 @@ index 89092ff..a2757dc 100644
        bin_writer(now, sample);
        track_input(now, sample);
 diff --git a/tb/tianguan_ccc_tb.sv b/tb/tianguan_ccc_tb.sv
-index ba7e54b..55e7fd5 100644
+index ba7e54b..8e7477e 100644
 --- a/tb/tianguan_ccc_tb.sv
 +++ b/tb/tianguan_ccc_tb.sv
 @@ -16,6 +16,7 @@ module tianguan_ccc_tb;
@@ -325,7 +325,28 @@ index ba7e54b..55e7fd5 100644
      reg_read(12'h010, data);
      wait_idle();
      check_counters();
-@@ -1575,6 +1699,7 @@ module tianguan_ccc_tb;
+@@ -1509,7 +1633,10 @@ module tianguan_ccc_tb;
+     #20;
+     core_clock_on = !test;
+     reg_clock_on  = !test;
+-    scan_clock_on = !test ? 4'b0000 : shift ? 4'b1111 : 4'b0001;
++
++    // All four scan clocks run in capture too, so that a clock mux that lets the wrong one
++    // through shows at the ports.
++    scan_clock_on = test ? 4'b1111 : 4'b0000;
+   endtask
+ 
+   // A read while the chains shift. Only the clocking of the register port is judged,
+@@ -1535,7 +1662,7 @@ module tianguan_ccc_tb;
+     int        eta[$], phi[$];
+     bit [7:0]  tag;
+ 
+-    // capture configuration: every group and the register port on scan_clk0
++    // capture configuration: every group and the register port on scan_clk0, every scan clock running
+     switch_clocks(1'b1, 1'b0);
+     target = random_config(1000);
+     load_config(target);
+@@ -1575,6 +1702,7 @@ module tianguan_ccc_tb;
      core_rst_n = 1'b1;
      restart_sources(tag + 8'd2, 0);
      reg_expect(12'h000, 32'(lanes), "INFO after test mode");
@@ -333,7 +354,7 @@ index ba7e54b..55e7fd5 100644
      defaults = new();
      check_config(defaults);
      random_positions(lanes + 2, eta, phi);
-@@ -1605,6 +1730,7 @@ module tianguan_ccc_tb;
+@@ -1605,6 +1733,7 @@ module tianguan_ccc_tb;
      model.lanes = lanes;
      reg_expect(12'h002, 32'h3, "STATUS after reset");
      reg_expect(12'h001, 32'h0, "CONTROL after reset");
@@ -341,7 +362,7 @@ index ba7e54b..55e7fd5 100644
  
      send_bin_marker(0, 8'h0, 0);
      send_bin_marker(1, 8'h0, 0);
-@@ -1626,6 +1752,8 @@ module tianguan_ccc_tb;
+@@ -1626,6 +1755,8 @@ module tianguan_ccc_tb;
      $display("SUMMARY counters since the last core reset or clear: events %0d, bad %0d, resync %0d, bins dropped %0d, tracks dropped %0d, off grid %0d, excess %0d, boundary %0d",
               model.events_paired, model.bin_bad, model.bin_resync, model.bin_dropped, model.trk_dropped,
               model.trk_offgrid, model.trk_excess, model.trk_boundary);
