@@ -12,6 +12,13 @@ the design and never overrides its parameter. It reads the lane count from
 ``BENCH FAIL``. A watchdog fails any run still going after 100 us of simulated
 time (``+limit_us`` changes it).
 
+Release 1.3 adds the register ``RECORDS_SENT``. The RTL and the bench of
+release 1.2 stay locked in ``rtl/`` and ``tb/``, and the ECO's changes are the
+patches ``eco/rtl.patch`` and ``eco/tb.patch``, which ``make eco1-sources``
+applies to copies in ``build/eco1/src``. This page describes the patched bench,
+which the release 1.3 sign-off runs on the patched RTL. The locked bench still
+runs unchanged on release 1.2's RTL.
+
 Testbench
 ---------
 
@@ -29,8 +36,8 @@ The bench follows the clock that times each side of the block in each mode
 ``scan_clk0`` in test mode. The register port is sampled on ``reg_clk``, on
 ``scan_clk0`` in capture and on ``scan_clk3`` in shift. A clock is stopped low
 while ``test_mode`` or ``scan_en`` changes, as the clock muxes need. The scan
-clocks run at 10 ns with rising edges at 0, 2.5, 5 and 7.5 ns, and only in the
-``test_clocks`` run.
+clocks run at 10 ns with rising edges at 0, 2.5, 5 and 7.5 ns, all four in
+both test modes, and only in the ``test_clocks`` run.
 
 Every input sends one marker after each core reset, including the one at
 start-up, because Interface ("Resets") makes every input discard up to its next
@@ -50,7 +57,9 @@ The model takes the port samples of each edge and has three parts.
   of bin and track events by tag. Tags exactly 128 apart follow Interface
   ("Event tags and pairing"): alignment discards the event on ``bin1``, and
   pairing drops the bin event. The model gives the records to expect, in
-  order, and the value of every counter.
+  order, and the value of every counter. It also counts the records sent,
+  every transfer with ``rec_last`` high since the last core reset, modulo
+  2^32 as ``RECORDS_SENT`` wraps.
 - **Cycle model of the read schedule.** Rules 1 to 9 of "Pipeline and schedule"
   run edge by edge from the accepted beats, the accepted track words and the
   record transfers. It predicts every drop and batch load ``S``, every tile
@@ -72,6 +81,47 @@ rather than a last bit, it is not said whether the word with the new tag is
 read once or twice. The model picks up again at the next idle point (every record
 out, nothing stored), and records are still checked in full meanwhile. No run
 reaches this case.
+
+Records sent
+~~~~~~~~~~~~
+
+A read of ``RECORDS_SENT`` returns the count as it stood two edges before the
+core edge at which the read completes, and the bench cannot see that edge.
+It bounds the read instead, between the model's count when ``reg_req`` rises
+and its count when ``reg_ack`` is seen. The core side takes the count after
+the request has crossed into the core and before its done flag rises, which
+``reg_ack`` follows through a two-flop synchronizer, so both bounds hold. A
+core reset between the two brings the lower bound to 0. When no record
+transfers during the read, the two bounds are equal and the read is exact, as
+it is at every idle point.
+The wrap at 2^32 cannot be reached in simulation (about 96 s at full load), so
+it rests on the width of the count and on the comparison modulo 2^32.
+
+Record memory drain
+~~~~~~~~~~~~~~~~~~~
+
+Plan ("Record writer") has the stage take a beat read out of the record
+memory and a newly produced beat at the same edge. That happens only when the
+memory's last read is in flight at the edge at which a batch's first beat is
+produced, while the stage holds at most one beat. The last part of ``stall``
+sets this up from the schedule alone. The sink keeps eight beats waiting
+(``rec_ready`` is high only while more than eight wait), which fills the
+output register and the three stage entries and leaves four in the memory.
+Once every beat still to come is waiting, it takes them all. When the
+model sees a batch make its last read at ``R``, and every earlier batch has
+produced all its beats, the sink takes one beat at each of ``R + 1`` to
+``R + 5``. The memory's last read is then issued at ``R + 5`` and reaches the
+stage at ``R + 6``, the edge at which the batch's first beat is produced. The
+bench counts the batches met this way and fails below four.
+
+The bench cannot see the case itself, so it was confirmed with a probe, a
+line in a copy of the patched RTL that printed every edge at which the stage
+took both beats, which is not kept. In both simulators the probe fired seven
+times in ``stall``, once for each batch that the bench counted, and no run
+failed. It fired by chance in one ``random`` run as well (seed 1 once in the
+four-state simulator, seed 2 twice in the two-state one) and in no other run.
+With the locked bench the same probe fired once, in ``test_clocks`` in the
+four-state simulator.
 
 Checks
 ------
@@ -154,6 +204,34 @@ Checks
    * - ``scan_out`` low
      - every edge in functional mode
      - Interface, "Ports"
+   * - ``RECORDS_SENT`` equal to the model's count of records sent since the
+       last core reset
+     - with the counters, at the end of every run and at the idle points of
+       ``config``, ``core_reset``, ``reg_reset`` and ``test_clocks``
+     - Interface, "Register map"
+   * - ``RECORDS_SENT`` read while records are sent lies between the records
+       seen at the request and at ``reg_ack``
+     - both ``random`` runs and ``stall``, every 2 to 12 ``reg_clk`` periods
+     - Interface, "Register map" and "Where requests meet"
+   * - ``RECORDS_SENT`` unchanged by a ``CONTROL`` clear that clears the eight
+       16-bit counters
+     - ``config``
+     - Interface, "Where requests meet"
+   * - ``RECORDS_SENT`` 0 at the first access after a core reset, also when a
+       record's second beat transfers at the edge before the reset
+     - start-up of every run, ``core_reset`` (the reset in mid-traffic and the
+       reset between two edges), ``test_clocks``
+     - Interface, "Where requests meet"
+   * - ``RECORDS_SENT`` not changed by a register port reset in mid-traffic
+     - ``reg_reset``
+     - Interface, "Where requests meet"
+   * - ``RECORDS_SENT`` ignores a write
+     - ``config``
+     - Interface, "Register map"
+   * - Records in order and on time when the stage takes a beat from the
+       memory and a produced beat at the same edge
+     - ``stall``, seven batches
+     - Plan, "Record writer"
 
 Runs
 ----
@@ -178,7 +256,8 @@ Runs
        counts 0, 1, LANES - 1, LANES, LANES + 1, 2 x LANES - 1,
        2 x LANES + 3, 3 x LANES, 4 x LANES - 1, 4 x LANES and 4 x LANES + 2,
        then random. Some off-grid tracks, and invalid words with random tags
-       between tracks.
+       between tracks. ``RECORDS_SENT`` read every 2 to 12 ``reg_clk``
+       periods until the records have drained.
      - O1, O2, O3
    * - ``test=directed``
      - ``rec_ready`` high. Track counts 1, LANES - 1, LANES + 1,
@@ -193,7 +272,9 @@ Runs
    * - ``test=stall``
      - Seven full events at 648 cycles with ``rec_ready`` held low for three
        event periods, then five events with ``rec_ready`` low in 30% of the
-       cycles.
+       cycles. Last, two full events whose batches meet the record memory
+       drain (see above). ``RECORDS_SENT`` is read every 2 to 12 ``reg_clk``
+       periods from the end of the long stall on.
      - L1, O2
    * - ``test=framing``
      - A missing ``trk_last`` on tracks that arrive after their bins are
@@ -207,7 +288,8 @@ Runs
    * - ``test=config``
      - Nine events at 648 cycles. ``THRESHOLD`` writes while an event is being
        written, ``MASK`` writes while events run, reads, writes to read-only
-       and unused addresses, and a counter clear.
+       and unused addresses (``RECORDS_SENT`` read after its write), and a
+       counter clear.
      - L5, S2
    * - ``test=core_reset``
      - A core reset with a configuration loaded, when ``bin0`` has finished
@@ -215,18 +297,21 @@ Runs
        waiting through it. ``bin1`` then ends its cut event and ``bin0`` sends
        no marker, so the streams must realign by tag. That reset is released
        so that a ``reg_clk`` edge falls between the fifth and sixth core
-       edges after the pin rises. Then a core reset in mid-traffic, a read in
-       the first ``reg_clk`` period after it, and the configuration loaded
-       again while events flow. Last, ``core_rst_n`` low for 0.4 of a period
-       between two edges while an event is being written, and one more
-       event.
+       edges after the pin rises. Then a core reset in mid-traffic, a read of
+       ``RECORDS_SENT`` in the first ``reg_clk`` period after it, and the
+       configuration loaded again while events flow. Last, two events offered
+       at once, so that the first one's records leave while the second is
+       written, and ``core_rst_n`` low for 0.4 of a period between two edges
+       just after a record's second beat has transferred. ``RECORDS_SENT`` is
+       read right after it, and one more event follows.
      - L3, S1, S5
    * - ``test=reg_reset``
-     - A register port reset in mid-traffic and a read in the first
-       ``reg_clk`` period after it. Then, with an event stored and waiting
-       for its tracks, a ``THRESHOLD`` write abandoned by the fall of
-       ``reg_req``, and a ``MASK[9]`` write abandoned by a register port reset
-       that comes with the fall of ``reg_req``. Half the tracks of that event
+     - A register port reset in mid-traffic, once records have been sent, and
+       a read in the first ``reg_clk`` period after it. ``RECORDS_SENT`` is
+       read before the reset and after that read. Then, with an event stored
+       and waiting for its tracks, a ``THRESHOLD`` write abandoned by the fall
+       of ``reg_req``, and a ``MASK[9]`` write abandoned by a register port
+       reset that comes with the fall of ``reg_req``. Half the tracks of that event
        and of the two after it sit on row 9. Last, the threshold write again
        on an empty block.
      - L5
@@ -238,12 +323,13 @@ Runs
      - O1
    * - ``test=test_clocks``
      - Capture configuration (``test_mode`` 1, ``scan_en`` 0, every group and
-       the register port on ``scan_clk0``): a configuration loaded and read
-       back, and two events with ``rec_ready`` high in 80% of the cycles.
+       the register port on ``scan_clk0``, all four scan clocks running): a
+       configuration loaded and read back, and two events with ``rec_ready``
+       high in 80% of the cycles.
        Then shift (``scan_en`` 1) with a register read on ``scan_clk3``, of
        which only the clocking is judged, because the port's flops shift with
        the chains in the netlist. Then functional mode again through both
-       resets and one more event.
+       resets, ``RECORDS_SENT`` read after ``INFO``, and one more event.
      - S3
    * - ``test=capacity``
      - Eight events as in the workload (energies, tracks, mask and
@@ -254,7 +340,8 @@ Runs
      - none
 
 Back-to-back reads of different tiles (O3) and the header fields (O4) are
-checked in every run.
+checked in every run. Every run also reads ``RECORDS_SENT`` after the reset
+at start-up, before any traffic.
 
 Results
 -------
@@ -271,106 +358,142 @@ Results
      - Wall time (s)
    * - workload
      - pass
-     - 13,499
+     - 13,788
      - 10
      - 200
      - 40 of 40
      - 0.26
    * - random, seed 1
      - pass
-     - 17,814
+     - 18,074
      - 20
-     - 205
-     - 0 of 47
+     - 197
+     - 1 of 46
      - 0.34
    * - random, seed 2
      - pass
-     - 20,671
+     - 21,003
      - 20
-     - 213
-     - 1 of 49
-     - 0.43
+     - 220
+     - 0 of 50
+     - 0.25
    * - directed
      - pass
-     - 13,773
+     - 14,062
      - 17
      - 121
      - 30 of 30
-     - 0.25
+     - 0.27
    * - stall
      - pass
-     - 9,488
-     - 12
-     - 205
-     - 16 of 44
-     - 0.19
+     - 11,479
+     - 14
+     - 252
+     - 16 of 53
+     - 0.24
    * - framing
      - pass
-     - 7,670
+     - 7,973
      - 8
      - 40
      - 11 of 11
-     - 0.15
+     - 0.10
    * - config
      - pass
-     - 18,608
+     - 19,459
      - 11
      - 91
      - 20 of 20
-     - 0.33
+     - 0.32
    * - core_reset
      - pass
-     - 27,280
+     - 27,684
      - 10
-     - 124
-     - 25 of 25
-     - 0.38
+     - 115
+     - 23 of 23
+     - 0.41
    * - reg_reset
      - pass
-     - 14,019
+     - 14,466
      - 8
      - 69
      - 15 of 15
-     - 0.23
+     - 0.15
    * - sweep
      - pass
-     - 11,825
+     - 12,100
      - 12
      - 240
      - 48 of 48
-     - 0.23
+     - 0.25
    * - test_clocks
      - pass
-     - 5,687
+     - 6,131
      - 3
      - 29
-     - 1 of 8
-     - 0.35
+     - 3 of 8
+     - 0.23
    * - capacity
      - pass
-     - 10,354
+     - 10,642
      - 8
      - 160
      - 32 of 32
-     - 0.12
+     - 0.19
 
-The table comes from the sign-off command's bench check, run with only the
-design, bench and coverage checks after the ``capacity`` run and the new cases
-in ``framing`` and ``core_reset`` were added. The twelve runs take about 3.1 s
-together in the sign-off bench's two-state simulator, and they also pass in
+The table comes from the bench check of the release 1.3 sign-off
+configuration, run with only the design and bench checks on the patched RTL
+and bench. The twelve runs take about 3.0 s together in the sign-off bench's
+two-state simulator (48 s for the check with its build), and they also pass in
 the four-state simulator, where the random streams differ. Edges are those of
-``core_clk``, and of ``scan_clk0`` while ``test_clocks`` is in test mode. A batch is unhindered when its beats met
-no ``rec_ready`` low and no beat of an earlier batch. Every beat of every batch
-is still timed exactly from ``R`` and the ``rec_ready`` pattern. The register
-reads took at most four ``reg_clk`` periods, and seven for the read that
-waited for the register port to leave reset. The threshold writes issued while
-events ran waited up to 29 periods. The ``test_clocks``, ``reg_reset``,
-``core_reset`` and ``workload`` runs also pass on the placed netlist with its
-scan chains stitched, in the four-state simulator with the kit's cell models,
-and ``test_clocks`` there from three random start states as well. That was
-before ``core_reset`` gained its aligned release and its reset between two
-edges, and the sign-off's netlist simulation has not been run on the new
-cases.
+``core_clk``, and of ``scan_clk0`` while ``test_clocks`` is in test mode. A
+batch is unhindered when its beats met no ``rec_ready`` low and no beat of an
+earlier batch. Every beat of every batch is still timed exactly from ``R`` and
+the ``rec_ready`` pattern. The register reads took at most four ``reg_clk``
+periods, and six and seven for the reads that waited for the register port to
+leave reset. The threshold writes issued while events ran waited up to 29
+periods. The locked bench still passes all twelve runs on release 1.2's RTL,
+in the release 1.2 sign-off configuration's lock, design and bench checks.
+
+.. list-table:: Reads of ``RECORDS_SENT`` bounded in traffic, and the drain
+   :header-rows: 1
+
+   * - Run
+     - Bounded reads
+     - With a record sent during the read
+     - Batches met by the drain
+   * - random, seed 1
+     - 44
+     - 7
+     - 0
+   * - random, seed 2
+     - 58
+     - 9
+     - 0
+   * - stall
+     - 27
+     - 8
+     - 7
+   * - config
+     - 1
+     - 0
+     - 0
+   * - reg_reset
+     - 2
+     - 0
+     - 0
+
+The bounds are equal, and the read exact, when no record is sent during it.
+Every other read of ``RECORDS_SENT`` comes at an idle point or right after a
+reset and is compared exactly.
+
+The ``test_clocks``, ``reg_reset``, ``core_reset`` and ``workload`` runs of
+the locked bench also pass on the placed netlist of release 1.2 with its scan
+chains stitched, in the four-state simulator with the kit's cell models, and
+``test_clocks`` there from three random start states as well. That was before
+``core_reset`` gained its aligned release and its reset between two edges, and
+the sign-off's netlist simulation has not been run on the new cases or on the
+patched bench.
 
 The checks were seen to fail. With the model broken in one rule at a time
 (tile writes, the spacing of last reads, the load edge, the fetch edge, the
@@ -383,6 +506,23 @@ With the earlier model, which dropped only the older side and so read tags
 beat of ``bin1`` and then at records that it did not expect. The
 new checks were each seen to fail on a copy of the RTL with one fault, as the
 next section lists.
+
+The checks of release 1.3 were seen to fail on copies of the patched RTL with
+one fault each, run in the four-state simulator. With the count cleared by a
+``CONTROL`` clear, ``config`` failed at the read after the clear. With
+``rec_ready`` left out of the transfer flop, both ``random`` runs, ``stall``
+and ``test_clocks`` failed, and with ``rec_last`` left out every run failed.
+With the count never cleared by a core reset (and starting from 0), every run
+failed at the read after the reset at start-up. With the stage's write pointer
+stepped once instead of twice when the stage takes a memory beat and a
+produced beat at the same edge, ``stall`` failed at the first batch that met
+the drain, and ``random`` seed 1 failed as well. The locked bench caught that
+fault only in ``test_clocks``, which meets the case once by chance of its
+random ``rec_ready``. With the register port's test clock mux passing
+``scan_clk3`` in capture as well (its select held at 1 at the gate of
+``scan_clk3``), ``test_clocks`` failed at the first change of ``reg_ack``,
+7.5 ns after a rising edge of ``scan_clk0``. It passed while ``scan_clk3``
+stood still in capture, as the locked bench has it.
 
 .. list-table:: Figures of the workload run
    :header-rows: 1
@@ -403,11 +543,15 @@ next section lists.
      - 20
      - at least 4 x ``lanes`` (20)
    * - ``traffic_start_ns``
-     - 3980.6
+     - 4081.1
      - first accepted beat (start of the busy window)
    * - ``traffic_end_ns``
-     - 8431.0
+     - 8531.5
      - last record (end of the busy window)
+
+The read of ``RECORDS_SENT`` at start-up moves the busy window 100.5 ns later
+than under the locked bench (3980.6 to 8431.0 ns), and leaves its length as
+it was.
 
 The ``capacity`` run measures how fast the block takes events when they come
 back to back. Each event after the first starts 386 edges after the one
@@ -438,7 +582,9 @@ signoff-2 had the first eleven runs, runs signoff-3 and release-4 all
 twelve, release-4 on the RTL of release 1.2 with its two survivors of the
 kinds listed below (a clock gate's test enable inverted, and
 ``threshold_valid`` of ``u_bank_g0_p7`` without reset). The three faults
-that signoff-2 missed were also put into copies of the RTL by hand.
+that signoff-2 missed were also put into copies of the RTL by hand. The
+patched copies of release 1.3 were measured the same way, with the release
+1.3 sign-off configuration and its own draw, and had the same two survivors.
 
 .. list-table::
    :header-rows: 1
@@ -448,24 +594,29 @@ that signoff-2 missed were also put into copies of the RTL by hand.
      - signoff-2, eleven runs
      - signoff-3, twelve runs
      - release-4, twelve runs
+     - release 1.3 patches, twelve runs
    * - Lines covered
      - 90%
      - 100% (748 of 748)
      - 100% (748 of 748)
      - 100% (760 of 760)
+     - 100% (769 of 769)
    * - Branches covered
      - 90%
      - 100% (234 of 234)
      - 100% (234 of 234)
      - 100% (248 of 248)
+     - 100% (251 of 251)
    * - Faults caught, all modules
      - 26 of 30
      - 28 of 30
      - 29 of 30 (96.7%)
      - 29 of 30 (96.7%)
+     - 29 of 30 (96.7%)
    * - Faults caught, control logic
      - 14 of 20
      - 19 of 20
+     - 19 of 20 (95.0%)
      - 19 of 20 (95.0%)
      - 19 of 20 (95.0%)
 
@@ -476,6 +627,26 @@ no longer drawn, because the RTL has changed after that draw. The last three are
 survivors of signoff-2. They were run through all twelve runs, each from a
 start of zeros and from a start of ones, as the fault check runs them, and
 ``core_reset`` also from three random starts.
+
+The sign-off's draw on the release 1.3 copies took no fault in the new
+counter, its read select or the transfer flop, and neither did the second
+draw below, so the faults put into those by hand (see Results) stand for
+them. Its control draw held the send gate fault of the table below, which the
+sign-off proved to change no output and drew again. A second draw on the same
+copies (``--seed 2``, for review) caught 27 of 30 faults over all modules and
+20 of 20 in control logic. Its survivor in the register port's test clock mux
+(the select held at 1 at the gate of ``scan_clk3``) passed while
+``test_clocks`` stopped ``scan_clk3`` in capture. The run now keeps all four
+scan clocks running there and catches it. Three survivors of that draw
+remain. ``BIN_DROPPED`` stopping at 65527 instead of 65535 needs a saturated
+counter, which no run reaches. The low record memory's write enable held at
+1 writes a word that holds no unread beat, since the load rule (Plan, rule 6)
+keeps at most 124 of its 128 words in use, so it changes no value. With
+``event_bad`` dropped from the bin writer's ``bad_any``, a tile whose other
+stream completes it one edge after a framing error on the first is written
+for the bad event. The bad half is never read, so the write shows only by
+holding back one read launch of the event before, and no run puts a framing
+error in that edge while such reads are due.
 
 .. list-table::
    :header-rows: 1
@@ -520,16 +691,21 @@ start of zeros and from a start of ones, as the fault check runs them, and
        fault costs power and changes no value. A check that the gated clock
        stays still while its enable is low would have to look inside the
        design, which the sign-off does not allow a bench to do, and the
-       fault check builds its faults without the RTL's assertions.
+       fault check builds its faults without the RTL's assertions. The idle
+       gate check (below) sees it, but the fault stays a survivor of the
+       sign-off's draw.
    * - The record writer's send gate enabled at every edge (``produce``
        held at 1 in the gate's enable)
-     - Not observable, and it passes every run of the locked bench. The send
-       sequence then loads at every edge, but outside copy-out and sending
-       its next state equals its present one, so the fault costs power and
-       changes no value. It shows only as power (eleven flops clocked at
-       every edge), well inside the idle check's limit, and the bench cannot
-       see it, for the reason given for the test enable above. Found by the
-       mutant check on the gated record writer.
+     - Not observable by any stimulus. The send sequence's registers change
+       only under reset, copy-out or sending, which make up the gate's
+       enable, so an edge that the gate passes beyond those leaves them as
+       they are, in every mode (in shift the test enable opens the gate
+       anyway). It shows only as power (eleven flops clocked at every edge),
+       well inside the idle check's limit. Found by the mutant check on the
+       gated record writer. In the draw on the release 1.3 copies the
+       sign-off proved that it changes no output and drew another fault. The
+       idle gate check (below) kills it: ``check-idle-gates-bad`` holds the
+       gate open and fails on it.
    * - A bank slice's ``threshold_valid`` without reset (``u_bank_g0_p7``)
      - Not observable, and it passes every run. ``threshold_valid`` takes
        ``tile_commit``, which the bin writer clears at the first edge of the
@@ -540,6 +716,48 @@ start of zeros and from a start of ones, as the fault check runs them, and
        edge clears it while ``write_valid`` is still held, and no stale write
        reaches the SRAM. The reset between two edges in ``core_reset`` passes
        with the fault as well.
+
+Clock gates in idle
+-------------------
+
+``make check-idle-gates`` is an own check on the patched RTL in
+``build/eco1/src``. It runs the idle bench of the X-state check
+(``scripts/check_idle_tb.sv``: clocks running, both resets pulsed, every input
+at rest, ``rec_ready`` high) with a second top,
+``scripts/check_idle_gates.sv``, which binds an edge counter to every instance
+of ``clock_gate``. From 200 core cycles after the core reset is released it
+counts the rising edges of each gated clock for 1,500 core cycles (104
+``reg_clk`` edges), and it fails if any gate but one passes an edge. That one
+is the track store's input gate, whose enable is ``trk_ready``, so it stays
+open through idle by design, as the run record "Power base: standard cells
+by unit and kind" found. Unlike the bench, this check looks inside the
+design, which the sign-off allows own checks and forbids its bench.
+
+On the patched RTL it watched 192 gates and passed. ``make
+check-idle-gates-bad`` makes a copy of that RTL whose record writer send gate
+has the enable 1 in place of ``reset | produce``, and passes only if the check
+fails there on that gate alone, which it does (1,500 edges). Run once more by
+hand with the capture gate of ``u_bank_g1_p6`` held open, as its inverted test
+enable holds it while ``scan_en`` is low, the check failed on that gate alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Covers
+     - Does not cover
+   * - Every gate held closed in functional mode once both resets are done
+       and the inputs rest: an enable stuck at 1, an enable that takes a
+       term which is high in idle, a test enable inverted
+     - Gates that open too often only while traffic runs, gates in the test
+       modes, the gates of the netlist (the check runs the RTL with the
+       kit cell's behavioural model), edges that a gate fails to pass (the
+       bench sees those as wrong values), and anything that shows only after
+       1,500 idle cycles
+   * - The two faults above that no pin shows: the send gate enabled at
+       every edge and the capture gate's test enable inverted
+     - The sign-off's fault score, which counts its own bench only, so the
+       test enable fault stays a survivor there
 
 Equivalence
 -----------
@@ -623,7 +841,8 @@ project writes it and into ``tests/fixtures/`` if it comes from elsewhere.
    * - Testbench runs, coverage and mutants (``make signoff-function``)
      - ``tb/tianguan_ccc_tb.sv`` makes every stimulus itself from ``+test``
        and ``+seed``, and ``tb/ccc_model_pkg.sv`` gives the expected
-       values. The sign-off draws the mutants from the RTL.
+       values. The sign-off draws the mutants from the RTL. For release 1.3
+       the same files with ``eco/tb.patch`` applied, in ``build/eco1/src``.
    * - Scan shift simulation (``scan-sim``)
      - ``scripts/scan_shift_sim.py`` writes the bench's file list from the
        last netlist and the chain order that the scan stitching wrote
@@ -635,6 +854,11 @@ project writes it and into ``tests/fixtures/`` if it comes from elsewhere.
    * - X-state after reset (``check-xstate``)
      - ``scripts/check_idle_tb.sv`` drives the clocks and resets itself, on
        the synthesized and final netlists.
+   * - Clock gates in idle, and the send gate held open
+       (``check-idle-gates``, ``check-idle-gates-bad``)
+     - ``scripts/check_idle_tb.sv`` as above with ``scripts/check_idle_gates.sv``
+       beside it, on the patched RTL that ``make eco1-sources`` writes. The
+       bad copy of that RTL is made by the make target.
    * - Idle power (``check-idle-power``)
      - Full load is the testbench's workload run, with the window of
        ``scripts/check_power_window.sv``. Idle is ``scripts/check_idle_tb.sv``.
@@ -706,6 +930,12 @@ The RTL agrees with each.
   the earliest. With two ``reg_clk`` flops and the acknowledge register
   behind it, ``reg_ack`` is seen no earlier than the fourth ``reg_clk`` edge
   after that sixth core edge. The RTL meets this bound exactly for a read.
+- ``RECORDS_SENT`` counts the records whose second beat transfers at the
+  pins, so nothing that happens at the record port while ``rec_valid`` is
+  held low by a core reset counts. The bench sets its count to 0 at the first
+  edge at which it sees the reset (as for the other counters), so a record
+  whose second beat transferred at the edge before is counted and then
+  cleared with the rest.
 
 Not checked
 -----------
@@ -718,11 +948,15 @@ Not checked
   overrides the parameter.
 - The scan chains themselves, which the scan shift simulation covers. In
   shift the bench judges only when ``reg_ack`` and ``reg_rdata`` change.
-- The record writer's stage taking a beat read out of the memory and a
-  produced beat at the same edge. It occurs when the last stored beat
-  arrives as a new beat is produced, and a probe of the ``stall`` and
-  ``random`` runs met it in neither, so only the reasoning in Plan, "Record
-  writer", covers it.
-- Clock gating itself. A gate that passes every edge changes no value at the
-  pins (see the surviving faults above), and the bench does not look inside
-  the design.
+- Clock gating while traffic runs. A gate that passes every edge changes no
+  value at the pins (see the surviving faults above), and the bench does not
+  look inside the design. The idle gate check covers the gates in idle only.
+- The wrap of ``RECORDS_SENT`` from 2^32 - 1 to 0, which takes about 96 s at
+  full load. It rests on the width of the count, and the bench compares
+  modulo 2^32.
+- The edge at which a read takes ``RECORDS_SENT``, and the one-edge lag of
+  the count. The bench bounds a read by the records seen at the request and
+  at ``reg_ack``, tens of edges apart, so a count taken a few edges early or
+  late passes.
+- A ``CONTROL`` clear in the same edge as a record count. The clear in
+  ``config`` comes at an idle point.
