@@ -358,8 +358,18 @@ early: $(BUILD)/place/$(TOP).def
 signoff-function:
 	$(SIGNOFF) $(CONFIG) --only lock,design,bench,coverage,mutants --out $(OUT_DIR)/signoff/function
 
+# The ECO's function checks of the sign-off on the patched copies, and its equivalence proof
+.PHONY: signoff-bench-eco1 equiv-eco1
+
+signoff-bench-eco1: $(ECO1)/src/patched
+	$(SIGNOFF) signoff/$(TOP)_eco1.toml --only lock,design,bench --out $(ECO1)/signoff/bench
+
+equiv-eco1:
+	$(MAKE) equiv VARIANT=eco1
+
 # Continuous integration. Every step runs even after a failure, and the last line counts them.
-CI_STEPS := signoff-function synth place early check-floorplan scan-sim check-route equiv
+CI_STEPS := signoff-function synth place early check-floorplan scan-sim check-route equiv \
+  eco1 equiv-eco1 signoff-bench-eco1
 
 ci:
 	@passed=0; failed=0; \
@@ -674,6 +684,20 @@ cell-breakdown: $(NETLIST_synth) $(NETLIST_final) $(BUILD)/$(LAST)/$(TOP).def
 # Every own check on the last layout. Each runs even after a failure, and the last line counts them.
 OWN_CHECKS := check-floorplan scan-sim check-route equiv check-xstate check-slvt check-gating \
   check-idle-power check-ir check-clocks check-views
+ifeq ($(VARIANT),eco1)
+OWN_CHECKS += check-idle-gates check-frozen-unrouted
+endif
+
+# The sign-off's frozen check on each ECO round's database as it stood before routing
+.PHONY: check-frozen-unrouted
+
+check-frozen-unrouted: $(ECO1)/final/$(TOP).odb
+	mkdir -p $(ECO1)/signoff
+	for round in round1 round2; do \
+	  $(SIGNOFF) signoff/$(TOP)_eco1.toml --only frozen -D layout=$(ECO1)/$$round/repaired.def \
+	    --out $(ECO1)/signoff/frozen_$$round > $(ECO1)/signoff/frozen_$$round.log 2>&1 || true; \
+	  grep '^PASS  frozen' $(ECO1)/signoff/frozen_$$round.log; \
+	done
 
 own-checks:
 	@passed=0; failed=0; \
@@ -683,15 +707,25 @@ own-checks:
 	echo "own-checks: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Sign-off: the layout from a clean checkout to GDS, then the whole command and the own checks
-# side by side, and the run's worst paths. All run even if one fails. The command compares its
-# main figures with runs/signoff.csv; after a change that moves them, RECORD=1 writes them there
-# instead.
+# Sign-off: both layouts, release 1.2's and the records counter ECO's on it, one after the
+# other. For each, the layout from a clean checkout to GDS, then the whole command and the own
+# checks side by side, and the run's worst paths. All run even if one fails. The command compares
+# its main figures with runs/signoff.csv; after a change that moves them, RECORD=1 writes them
+# there instead.
 SIGNOFF_JOBS := 6
 SIGNOFF_OUT := $(BUILD)/signoff/$(SIGNOFF_NAME)
 RECORD :=
 
-signoff: $(BUILD)/$(LAST)/$(TOP).def $(BUILD)/$(LAST)/$(TOP).gds
+.PHONY: signoff-variant release-variant
+
+signoff:
+	status=0; \
+	for variant in base eco1; do \
+	  $(MAKE) signoff-variant VARIANT=$$variant || status=1; \
+	done; \
+	test $$status -eq 0
+
+signoff-variant: $(BUILD)/$(LAST)/$(TOP).def $(BUILD)/$(LAST)/$(TOP).gds
 	status=0; \
 	$(MAKE) own-checks > $(OUT_DIR)/own-checks.log 2>&1 & checks=$$!; \
 	$(SIGNOFF) $(CONFIG) -j $(SIGNOFF_JOBS) $(if $(RECORD),--record) || status=1; \
@@ -700,13 +734,20 @@ signoff: $(BUILD)/$(LAST)/$(TOP).def $(BUILD)/$(LAST)/$(TOP).gds
 	$(MAKE) worst-paths || status=1; \
 	test $$status -eq 0
 
-# Release: from a clean checkout, the layout and the hand-off set first (its manifest named after
-# the release run, its timing sessions side by side), then the sign-off command with its release
-# bars (every check, nothing open) beside every own check, the run's worst paths, and the hand-off
-# timing against the run's. All run even if one fails.
+# Release: the records counter ECO's layout from a clean checkout and its hand-off set first (the
+# manifest named after the release run, the timing sessions side by side), then the sign-off
+# command on the ECO's configuration with its release bars (every check, nothing open) beside
+# every own check, the run's worst paths, and the hand-off timing against the run's; then release
+# 1.2's layout signed off as in make signoff. All run even if one fails.
 RELEASE_RUN := release-4
 
-release: $(BUILD)/$(LAST)/$(TOP).def $(BUILD)/$(LAST)/$(TOP).gds
+release:
+	status=0; \
+	$(MAKE) release-variant VARIANT=eco1 || status=1; \
+	$(MAKE) signoff-variant VARIANT=base || status=1; \
+	test $$status -eq 0
+
+release-variant: $(BUILD)/$(LAST)/$(TOP).def $(BUILD)/$(LAST)/$(TOP).gds
 	rm -f $(HANDOFF)/MANIFEST
 	$(MAKE) -j $(TIMING_JOBS) timing-reports
 	$(MAKE) handoff HANDOFF_RUN=$(RELEASE_RUN)

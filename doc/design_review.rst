@@ -291,3 +291,74 @@ the locked testbench.
        diagnosed as hookup or neighbouring current. Capture figures are
        marked as estimates, since capture power is derived from shift.
      - The drop check under both macro models (``make check-ir``).
+
+Release 1.3 change
+------------------
+
+The plan for release 1.3 (the ``RECORDS_SENT`` counter added to release
+1.2's routed layout as a functional ECO) was read in the same way against the
+requirements, the plan and the design at release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 35 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - A 16-bit count that stops cannot show a lost record. At five lanes and
+       full load the block sends 20 records per 648 cycles, 44.5 million a
+       second, so a 16-bit counter stops after 1.47 ms. Clearing it often
+       enough clears the eight error counters too, and records sent between a
+       read and a clear look lost.
+     - high
+     - 32 bits, wrapping after about 96 s, cleared only by a core reset.
+       Software compares the differences between reads (Interface, "Register
+       port").
+     - Testbench run ``config`` (unchanged across a ``CONTROL`` clear while
+       the error counters clear) and ``core_reset``.
+   * - E2
+     - Saturation cannot be simulated: reaching 65,535 takes 3,277 events,
+       far past the testbench's watchdog and the run budget that the mutant
+       check repeats.
+     - medium
+     - With E1 nothing saturates. The testbench checks the count after the
+       workload, bounds on reads in traffic, no change across a clear and 0
+       after a core reset. The wrap rests on the width alone (Verification,
+       "Not checked").
+     - Every run's final read, the bounded reads in ``random`` and ``stall``,
+       and the first access after each core reset.
+   * - E3
+     - The nearest clock leaf is almost always gated (99.5% of flops are
+       behind gates). A transfer flop on the record writer's path clock holds
+       1 after the last beat, so the counter counts every edge, and a counter
+       gate on the table clock never counts.
+     - high
+     - Each new clock pin joins the net that the patched netlist gives it,
+       found on a register or gate of the same unit and clock and traced to
+       its root mux and scan group before routing.
+     - The ECO's log (the traced clock of each new gate and flop), the
+       equivalence proofs of the ECO's netlist and the testbench on it.
+   * - E4
+     - The configuration registers sit beside the track store (group 1),
+       while the register port's flops are on group 3 chains. A new flop
+       clocked in one group on another group's chain loses its bit in shift.
+       32 flops on one chain of 746 break the 5% bound.
+     - medium
+     - Each new flop joins a chain of its own clock's group, at most 16 to a
+       chain, and the chain description is written again.
+     - The scan checks and the scan shift simulation on the ECO's layout.
+   * - E5
+     - Release 1.2's ECO stage resizes, removes and legalizes start cells, so
+       on the ECO's layout it would move start cells and fail the frozen
+       check.
+     - high
+     - The ECO repairs with steps of its own: start cells and the nets that
+       no added cell touches are held, repair adds buffers and sizes added
+       cells, and the frozen check runs on the database before routing as
+       well as at the sign-off.
+     - The sign-off's frozen check on the ECO's layout and on each round's
+       database before routing.

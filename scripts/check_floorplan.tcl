@@ -334,9 +334,11 @@ if {$stage eq "place"} {
       set expected [[$inst findITerm QN] getNet]
     }
 
+    # the routed layout has a port buffer between the gate and scan_out
     set gate_ok 0
-    set driver [[[$block findBTerm scan_out\[$chain\]] getNet] getFirstOutput]
-    if {$driver ne "NULL" && [string match AND2x* [[[$driver getInst] getMaster] getName]]} {
+    lassign [source_net [[$block findBTerm scan_out\[$chain\]] getNet]] out_net out_inverted
+    set driver [$out_net getFirstOutput]
+    if {$driver ne "NULL" && !$out_inverted && [string match AND2x* [[[$driver getInst] getMaster] getName]]} {
       set sources {}
       foreach pin {A B} {
         lassign [source_net [[[$driver getInst] findITerm $pin] getNet]] net inverted

@@ -151,6 +151,40 @@ to_ns = "traffic_end_ns"
 committed = "signoff/power_sources.toml"
 built = "build/floorplan/power_sources.toml"
 
+# Goals of the ECO
+# No start cell moves, since the base holds its places. The bounds on added, removed and resized
+# cells and rerouted nets are the first ECO run's figures (950, 673, 0 and 3,627) with room for a
+# few repair buffers: the removed cells are exactly the replaced ones, and a start cell may
+# change only by a threshold swap, which the first run did not need.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 1000
+
+[[goal]]
+figure = "cells_removed"
+max = 673
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 4000
+
+# Release 1.2's margins: 25 ps of setup at SS on every end and 5 ps of hold in every mode and corner
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.025
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.005
+
 [[rebuilt]]
 committed = "signoff/tianguan_ccc_eco1_except.toml"
 built = "build/eco1/patch/frozen_except.toml"
