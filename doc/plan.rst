@@ -545,3 +545,48 @@ and raises a done flag, which crosses back through a two-flop synchronizer
 and becomes ``reg_ack``. Read data is captured on ``reg_clk`` when the
 synchronized done flag rises, and is held by the handshake until then. A
 synchronized request that falls before the access is done abandons it.
+
+Records counter (release 1.3)
+-----------------------------
+
+Release 1.3 adds one register, ``RECORDS_SENT`` (Interface, "Register
+port"), and nothing else changes in the block's behaviour. Software compares
+the difference between two reads with the count of the board that takes the
+records, so a lost record shows even across clears of the error counters. At
+full load the block sends 44.5 million records a second, which a 16-bit count
+would pass within 1.5 ms, so the count is 32 bits wide and wraps after about
+96 s.
+
+The record writer registers a record's second beat transfer
+(``rec_valid & rec_ready & rec_last``) in one flop on its ungated clock, so
+``rec_ready`` reaches one D input and no gate's enable. The configuration
+registers count that flop's pulse one edge later, in a 32-bit counter behind
+a gate of its own that opens for the pulse or the registered reset, and the
+read select takes the count as one more input. A ``CONTROL`` clear does not
+reach it. The transfer flop is the one ungated flop that the change adds:
+the configuration registers hold 1,030 flops (4 ungated) and the record
+writer 1,994 (11 ungated), and 23,631 of 23,751 flops (99.49%) are behind
+gates.
+
+The change is made as an ECO on release 1.2's routed layout, whose RTL,
+testbench, constraints and flow stay frozen. The RTL and testbench changes are
+patches in ``eco/``, which the Makefile applies to copies. The patched RTL is
+synthesized with the release's settings, and the cells it adds, with those of
+the layout that they replace, are found by comparing the two syntheses
+structurally (``eco/functional_patch.py``). The end points whose cones reach
+a new register change: the 32 read data registers, beside the 33 new flops
+and the counter's gate. Synthesis maps the read select anew, so its cones are
+copied whole, and start nets are reused wherever the routed layout still
+carries their structure. The layout's repair turned some nets round behind
+inverter pairs while keeping their names, so a name alone is not enough.
+
+``eco/patch.tcl`` then works on the routed database with every start cell
+locked. It adds the cells in sites freed from fill, gives a start net with
+less than 150 ps of setup slack a buffer of its own for the added loads (the
+threshold registers feed both the read select and the bank slices'
+compares), traces each new clock pin to its root mux and scan group, stitches
+the 16 and 16 counter flops into two group 2 chains and the transfer flop into
+a group 1 chain, and repairs and routes the touched nets. ``eco/repair.tcl``
+repairs the extracted result once more. Both hold the start cells and every
+net that no added cell touches, so that repair works on the patch's paths
+alone.
