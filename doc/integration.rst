@@ -642,6 +642,34 @@ every mode and corner, the passing shift simulation and both power totals.
 ``make check-views-bad`` runs it on a copy with six faults, asking for
 another run than the manifest names, and it must fail on exactly those.
 
+Release 1.3: records counter
+----------------------------
+
+Release 1.3 adds the read-only register ``RECORDS_SENT`` at 0x018
+(Interface, "Register port"). It counts the records whose second beat has
+transferred, wraps at 2^32 and is cleared only by a core reset, so software
+reads it twice and compares the difference with the record consumer's own
+count over the same interval. A ``CONTROL`` clear leaves it as it is. Nothing
+else changes at the ports: the outline, the pins (shapes, layers and order),
+the port budgets and the supplies are release 1.2's, and so is every other
+register.
+
+The change is an ECO on release 1.2's routed layout, and no cell of release
+1.2 moved. The cells that the change adds (804, with 141 buffers that keep
+the added loads off start nets with little slack, and the repair's buffers)
+stand in sites that held fill, and 673 cells of the old read select were
+removed. Signal wiring changed on 3,628 nets, on M1 to M7, and the power grid
+(M1 rails to M9 straps) is unchanged. The front-end layers change where cells
+were added or removed, so the GDS must be taken whole, not as a metal-only
+update.
+
+Three scan chains grew. The 32 counter flops are in group 2, on chains 16
+and 17 (735 to 751 flops each), and the transfer flop is in group 1, on chain
+11 (742 to 743). Chains now hold 734 to 751 flops (2.3% apart) and groups
+5,909 to 5,964 (0.9% apart). The chain description of release 1.3 replaces
+release 1.2's, and test patterns must be generated again for the three
+chains.
+
 Known weaknesses and open items
 -------------------------------
 
