@@ -49,6 +49,12 @@ close $patch
 
 # Registers and clock gates keep the names of the patched RTL, so that they pair in the
 # equivalence checks, and every other added cell and net takes the prefix eco1_.
+# The database holds the netlist's names with their brackets escaped, as the parasitics and
+# timing views then refer to them; a name with bare brackets reads as a bus bit there.
+proc escaped {name} {
+  string map {[ \\[ ] \\]} $name
+}
+
 proc new_name {name} {
   return "eco1_$name"
 }
@@ -89,10 +95,10 @@ set scan_flops {}
 foreach entry $cells {
   lassign $entry name master
   if {[regexp {^DFF([HL])QNx([123])_ASAP7_75t_(L|SL)$} $master -> edge size threshold]} {
-    set inst [odb::dbInst_create $block [$db findMaster SDF${edge}x${size}_ASAP7_75t_$threshold] $name]
+    set inst [odb::dbInst_create $block [$db findMaster SDF${edge}x${size}_ASAP7_75t_$threshold] [escaped $name]]
     lappend scan_flops $inst
   } elseif {[string match ICG* $master]} {
-    set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+    set inst [odb::dbInst_create $block [$db findMaster $master] [escaped $name]]
   } elseif {[regexp {^(DFF|DHL|DLL)} $master]} {
     error "eco: added register $name is a $master, which has no scan twin"
   } else {
@@ -310,7 +316,7 @@ proc connected_centre {inst placed} {
 
 set placed {}
 foreach inst [$block getInsts] {
-  if {![dict exists $added [$inst getName]] && [$inst isPlaced]} {
+  if {![dict exists $added_inst $inst] && [$inst isPlaced]} {
     dict set placed [$inst getName] 1
   }
 }
@@ -430,7 +436,7 @@ dict for {group flops} $by_group {
       set previous [[$flop findITerm QN] getNet]
     }
     [$after findITerm SI] connect $previous
-    set names [lmap flop $ordered {$flop getName}]
+    set names [lmap flop $ordered {plain $flop}]
     set chain_members($chain) [concat [lrange $chain_members($chain) 0 $index] $names \
       [lrange $chain_members($chain) [expr {$index + 1}] end]]
     note "chain $chain (group $group): [llength $names] added flops between [$before getName] and [$after getName]"
