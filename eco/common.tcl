@@ -87,6 +87,7 @@ proc start_of {inst} {
 # extracted layout, so its paths work to 4 ps more. Before the patch this timer read 26.1 and 6.0
 # at worst.
 set setup_margin 30.0
+set eco_max_fanout 16
 set hold_margin 6.0
 set port_hold_margin 9.0
 
@@ -163,7 +164,7 @@ proc release_start {} {
 # patch each get a buffer in front of the pin, as in release 1.2's ECO stage, with the shift paths
 # and the crossings between core_clk and reg_clk timed too (scan_en free).
 proc repair_patch {} {
-  global setup_margin eco_hold_buffer short_before
+  global setup_margin eco_hold_buffer short_before eco_max_fanout
   foreach inst [$::block getInsts] {
     if {[dict exists $::start [$inst getName]] && ![$inst isDoNotTouch]} {
       $inst setDoNotTouch 1
@@ -188,6 +189,11 @@ proc repair_patch {} {
   }
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
+
+  # The copied read select has nets of 40 and more loads (the address decode), whose slew the
+  # estimates before routing read well under what extraction finds; a fanout bound has them
+  # buffered. Only the patch's nets are free, so the bound reaches no start net.
+  set_max_fanout $eco_max_fanout [current_design]
   repair_design
   repair_timing -setup -setup_margin $setup_margin
   report_worst_slack -max -digits 1
