@@ -129,7 +129,41 @@ cell touches, beside the start cells, and works to 30 ps; the round ended at
      - 673
      - 26.1
      - 6.0
+     - passes (sign-off's check)
+   * - escaped names, clean build
+     - 804 + 141 taps
+     - 673
+     - 24.0
+     - 6.0
+     - passes (sign-off's check)
+   * - fanout bound 16
+     - 804 + 141 taps
+     - 673
+     - 26.1
+     - 6.0
      - see the sign-off run
+
+Names and fanout
+----------------
+
+The hand-off timing sessions, which read the DEF and SPEF in OpenROAD,
+warned 4,650 times that the new flops' pins were not found (STA-1648,
+STA-1650): the added registers carried bare brackets in the database, which
+those readers take for a bus bit, while every start register has its
+brackets escaped. With the names escaped, the clean build that followed
+(run eco1-signoff-2, stopped) ended the second round at 24.0 instead of 26.1:
+
+.. code-block:: text
+
+     21   15.3   63.8   47.7  560.0 v eco1__128605_/Y (AND2x2_ASAP7_75t_SL)
+     45   41.9  262.1  131.3  691.4 ^ eco1__128606_/Y (INVx2_ASAP7_75t_L)
+                                      u_config_regs.read_data[1]$_DFF_P_/D    24.0 slack
+
+The copied address decode drives 45 loads, whose slew the estimates before
+routing read far under extraction, so a repair to 30 ps there ended 6 ps
+short. The repair now bounds the fanout of the patch's own nets at 16 (start
+nets stay held), and the second round ended at 26.1, with the patch's paths
+at 32.2 or more.
 
 Frozen check
 ------------

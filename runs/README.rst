@@ -725,6 +725,56 @@ Records of the deciding runs are beside this file.
      - 0
      - 14,177
      - release-4
+   * - eco1-a
+     - 5
+     - records counter ECO, first round on release 1.2's layout (797 added, 672 replaced); added loads on the threshold registers' nets
+     - +14.5
+     - 0
+     - +6.0 (func, FF)
+     -
+     - 0
+     - 14,190
+     - eco1-flow
+   * - eco1-b
+     - 5
+     - taps on start nets with under 150 ps, second round on the extracted layout; the sign-off's equivalence check failed on 40 registers (nets turned round behind inverter pairs)
+     - +26.1
+     - 0
+     - +6.0 (func, FF)
+     -
+     - 0
+     - 14,190
+     - eco1-flow
+   * - eco1-c
+     - 5
+     - reuse only where the layout keeps the structure (804 added, 673 replaced), paired proof passes
+     - +25.0
+     - 0
+     - +6.0 (func, FF)
+     -
+     - 0
+     - 14,190
+     - eco1-flow
+   * - eco1-d
+     - 5
+     - repair on the patch's own nets to 30 ps; frozen check passes (950 added, 673 removed, 0 moved, 3,627 nets rerouted); escaped register names then moved the clean build to +24.0
+     - +26.1
+     - 0
+     - +6.0 (func, FF)
+     -
+     - 0
+     - 14,190
+     - eco1-flow
+   * - eco1-e
+     - 5
+     - fanout bound of 16 on the patch's nets; the patch's paths at +32.2 or more
+     - +26.1
+     - 0
+     - +6.0 (func, FF)
+     -
+     - 0
+     - 14,190
+     - eco1-flow
 
 From signoff-1 on, slack is the sign-off's (its own extraction) where the
 column says so, and the layout has the frozen outline.
