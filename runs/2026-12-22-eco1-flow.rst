@@ -129,7 +129,7 @@ cell touches, beside the start cells, and works to 30 ps; the round ended at
      - 673
      - 26.1
      - 6.0
-     - passes (sign-off's check)
+     - passes (``make equiv``, both proofs)
    * - escaped names, clean build
      - 804 + 141 taps
      - 673
@@ -184,5 +184,7 @@ chains of the routed layout, since a port buffer sits between each
 ``scan_out`` gate and its pin there; it now follows the pin through its
 buffer, and still passes on release 1.2's placement.
 
-Not checked here: the sign-off's timer on these layouts, which the ECO's
-sign-off run reads.
+The own checks ran once on the eco1-d layout (``make own-checks
+VARIANT=eco1``): 10 passed and the scan check failed as above, which is now
+mended. Not checked here: the sign-off's timer on these layouts, which the
+ECO's sign-off run reads.
