@@ -339,6 +339,66 @@ if {[llength $waiting]} {
   error "eco: [llength $waiting] added cells connect to nothing placed"
 }
 
+proc split_run {flops parts} {
+  if {$parts == 1} {
+    return [list $flops]
+  }
+  set xs [lsort -integer [lmap flop $flops {lindex [centre $flop] 0}]]
+  set ys [lsort -integer [lmap flop $flops {lindex [centre $flop] 1}]]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+  set sorted [lsort -command [list compare_axis $axis] $flops]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_run [lrange $sorted 0 [expr {$half - 1}]] [expr {$parts / 2}]] \
+    [split_run [lrange $sorted $half end] [expr {$parts - $parts / 2}]]]
+}
+
+proc compare_axis {axis a b} {
+  expr {[lindex [centre $a] $axis] - [lindex [centre $b] $axis]}
+}
+
+# Clock leaves
+# The tree gives each counter's gate a leaf buffer for its 16 flops (a BUFx6f), and an added gate
+# that drives more clock pins than that gets leaf buffers of the same cell, one for each 16 flops
+# nearest together, placed among them. Driven straight from the gate, the 32 counter flops' clock
+# pins read 100 ps of slew at TT against the 60 ps limit.
+set leaf_master [$db findMaster BUFx6f_ASAP7_75t_L]
+set leaf_sinks 16
+set leaves 0
+foreach inst [dict values $added] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set gated [[$inst findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      lappend sinks [$iterm getInst]
+    }
+  }
+  if {[llength $sinks] <= $leaf_sinks} continue
+  set parts [expr {([llength $sinks] + $leaf_sinks - 1) / $leaf_sinks}]
+  foreach group [split_run $sinks $parts] {
+    set leaf [odb::dbInst_create $block $leaf_master eco1_clkbuf_$leaves]
+    set leaf_net [odb::dbNet_create $block eco1_clknet_$leaves]
+    $leaf_net setSigType CLOCK
+    [$leaf findITerm A] connect $gated
+    [$leaf findITerm Y] connect $leaf_net
+    set x 0
+    set y 0
+    foreach sink $group {
+      set clock_pin [$sink findITerm CLK]
+      $clock_pin disconnect
+      $clock_pin connect $leaf_net
+      lassign [centre $sink] cx cy
+      incr x $cx
+      incr y $cy
+    }
+    $leaf setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+    $leaf setPlacementStatus PLACED
+    dict set added_inst $leaf 1
+    incr leaves
+  }
+}
+note "$leaves clock leaf buffers below added gates"
+
 hold_start
 detailed_placement
 check_placement
@@ -362,23 +422,6 @@ foreach line $chain_lines {
 set by_group {}
 foreach inst $scan_flops {
   dict lappend by_group [flop_group $inst] $inst
-}
-
-proc split_run {flops parts} {
-  if {$parts == 1} {
-    return [list $flops]
-  }
-  set xs [lsort -integer [lmap flop $flops {lindex [centre $flop] 0}]]
-  set ys [lsort -integer [lmap flop $flops {lindex [centre $flop] 1}]]
-  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
-  set sorted [lsort -command [list compare_axis $axis] $flops]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [split_run [lrange $sorted 0 [expr {$half - 1}]] [expr {$parts / 2}]] \
-    [split_run [lrange $sorted $half end] [expr {$parts - $parts / 2}]]]
-}
-
-proc compare_axis {axis a b} {
-  expr {[lindex [centre $a] $axis] - [lindex [centre $b] $axis]}
 }
 
 set inserted {}

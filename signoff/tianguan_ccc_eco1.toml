@@ -153,16 +153,17 @@ built = "build/floorplan/power_sources.toml"
 
 # Goals of the ECO
 # No start cell moves, since the base holds its places. The bounds on added, removed and resized
-# cells and rerouted nets are the first ECO run's figures (950, 673, 0 and 3,627) with room for a
-# few repair buffers: the removed cells are exactly the replaced ones, and a start cell may
-# change only by a threshold swap, which the first run did not need.
+# cells and rerouted nets come from the ECO's first sign-off run (1,017, 673, 0 and 3,663), with
+# room for the two clock leaf buffers that followed it and a few repair buffers: the removed cells
+# are exactly the replaced ones, and a start cell may change only by a threshold swap, which no
+# run has needed.
 [[goal]]
 figure = "cells_moved"
 max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 1000
+max = 1100
 
 [[goal]]
 figure = "cells_removed"
