@@ -775,6 +775,26 @@ Records of the deciding runs are beside this file.
      - 0
      - 14,190
      - eco1-flow
+   * - eco1-signoff-3
+     - 5
+     - ECO sign-off from a clean checkout of cd84a57, RECORD=1: SIGNOFF FAIL on clock slew at the counter flops (100.15 ps at TT, limit 60) and the added-cells goal (1,017, bound 1,000); 28 checks and 13 own checks passed
+     - +25.9 (sign-off)
+     - 0
+     - +5.3 (capture, FF, sign-off)
+     -
+     - 0
+     - 14,190
+     - eco1-signoff-3
+   * - eco1-f
+     - 5
+     - two clock leaf buffers below the counter's gate (18.6 ps of slew at TT in the flow's timer); not yet signed off
+     - +26.0
+     - 0
+     - +6.0 (func, FF)
+     -
+     - 0
+     - 14,190
+     - eco1-signoff-3
 
 From signoff-1 on, slack is the sign-off's (its own extraction) where the
 column says so, and the layout has the frozen outline.
