@@ -44,3 +44,6 @@ SIGNOFF = signoff run
 # second form passes only if both proofs find a difference.
 EQUIV = tools/equiv.sh
 EQUIV_MUST_DIFFER = tools/equiv.sh --must-differ
+
+# The ECO's setup repair: the router's own setting that prices area against period
+ECO_REPAIR_SETTINGS := tools/eco_repair.tcl
