@@ -30,6 +30,8 @@ ECO1_BENCH := $(ECO1)/src/tb/ccc_model_pkg.sv $(ECO1)/src/tb/tianguan_ccc_tb.sv
 VARIANT := base
 ifeq ($(VARIANT),eco1)
 CONFIG := signoff/$(TOP)_eco1.toml
+SDC_DIR := eco/constraints
+MUX_GATING_EXCEPTION :=
 SIGNOFF_NAME := $(TOP)_eco1
 LAST := eco1/final
 LAST_DRC := $(ECO1)/round2/drc.rpt
@@ -41,6 +43,8 @@ PLACED_DEF := $(ECO1)/final/$(TOP).def
 OUT_DIR := $(ECO1)
 else ifeq ($(VARIANT),base)
 CONFIG := signoff/$(TOP).toml
+SDC_DIR := constraints
+MUX_GATING_EXCEPTION := 1
 SIGNOFF_NAME := $(TOP)
 LAST := eco
 LAST_DRC := $(BUILD)/eco/capture/drc.rpt
@@ -53,6 +57,9 @@ OUT_DIR := $(BUILD)
 else
 $(error VARIANT is base or eco1)
 endif
+
+# The scripts read each mode's constraints from SDC_DIR
+export SDC_DIR MUX_GATING_EXCEPTION
 
 .PHONY: all synth floorplan place picture check-floorplan early ci scan-sim scan-sim-swapped signoff-function eco1-sources eco1 \
   cts route final gds eco views check-route equiv equiv-bad signoff release worst-paths cell-breakdown own-checks doc-images
@@ -237,8 +244,13 @@ $(ECO1)/patch/inputs.sha256: STAGE_INPUTS = $(BUILD)/synth/$(TOP).v $(ECO1)/synt
 
 $(ECO1)/patch/inputs.sha256: | $(BUILD)/synth/$(TOP).v $(ECO1)/synth/$(TOP).v $(BUILD)/eco/$(TOP).v
 
+# The register port and the read data of the configuration registers change between registers
+# that both netlists keep.
+ECO1_CHANGED := 'u_reg_port\.' 'u_config_regs\.(read_data|u_read_gate)'
+
 $(ECO1)/patch/patch.txt: $(ECO1)/patch/inputs.sha256
 	python3 eco/functional_patch.py --base $(BUILD)/synth/$(TOP).v --patched $(ECO1)/synth/$(TOP).v \
+	  $(addprefix --changed ,$(ECO1_CHANGED)) \
 	  --layout $(BUILD)/eco/$(TOP).v $(addprefix --liberty ,$(PATCH_LIBERTY)) --out $@ \
 	  --frozen-except $(@D)/frozen_except.toml | tee $(@D)/patch.log
 
@@ -247,26 +259,26 @@ $(ECO1)/patch/frozen_except.toml: $(ECO1)/patch/patch.txt
 # First round on release 1.2's routed database: the patch placed, stitched, repaired and routed,
 # then filled and extracted in its own folder
 $(ECO1)/round1/inputs.sha256: STAGE_INPUTS = $(BUILD)/eco/$(TOP).odb $(BUILD)/eco/$(TOP).spef $(ECO1)/patch/patch.txt \
-  $(BUILD)/place/scan_chains.txt eco/common.tcl eco/patch.tcl $(CONSTRAINTS) $(SETTINGS) $(FINISH_SCRIPTS)
+  $(BUILD)/place/scan_chains.txt eco/common.tcl eco/patch.tcl $(CONSTRAINTS) $(SETTINGS) $(FINISH_SCRIPTS) $(ECO_REPAIR_SETTINGS)
 
 $(ECO1)/round1/inputs.sha256: | $(ECO1)/patch/patch.txt
 
 $(ECO1)/patched/$(TOP).odb: $(ECO1)/round1/inputs.sha256
 	IN=$(BUILD)/eco/$(TOP).odb SPEF_SLOW=$(BUILD)/eco/$(TOP).spef SPEF_FAST=$(BUILD)/eco/$(TOP).spef \
-	  SDC=constraints/func.sdc PATCH=$(ECO1)/patch/patch.txt CHAINS=$(BUILD)/place/scan_chains.txt OUT=$(ECO1)/round1 \
+	  ECO_REPAIR_SETTINGS=$(ECO_REPAIR_SETTINGS) SDC=constraints/func.sdc PATCH=$(ECO1)/patch/patch.txt CHAINS=$(BUILD)/place/scan_chains.txt OUT=$(ECO1)/round1 \
 	  $(LAYOUT) eco/patch.tcl 2>&1 | tee $(ECO1)/round1/round.log
 	mkdir -p $(@D)
 	$(call FINISH,$(ECO1)/round1/routed.odb,$(@D))
 
 # Second round on the extracted first round: timing repair with the start cells held
 $(ECO1)/round2/inputs.sha256: STAGE_INPUTS = $(ECO1)/patched/$(TOP).odb $(ECO1)/patched/$(TOP).spef \
-  eco/common.tcl eco/repair.tcl $(CONSTRAINTS) $(SETTINGS) $(FINISH_SCRIPTS)
+  eco/common.tcl eco/repair.tcl $(CONSTRAINTS) $(SETTINGS) $(FINISH_SCRIPTS) $(ECO_REPAIR_SETTINGS)
 
 $(ECO1)/round2/inputs.sha256: | $(ECO1)/patched/$(TOP).odb
 
 $(ECO1)/final/$(TOP).odb: $(ECO1)/round2/inputs.sha256
 	IN=$(ECO1)/patched/$(TOP).odb SPEF_SLOW=$(ECO1)/patched/$(TOP).spef SPEF_FAST=$(ECO1)/patched/$(TOP).spef \
-	  SDC=constraints/func.sdc START=$(ECO1)/round1/start_cells.txt SHORT_BEFORE=$(ECO1)/round1/short_before.txt \
+	  ECO_REPAIR_SETTINGS=$(ECO_REPAIR_SETTINGS) SDC=constraints/func.sdc START=$(ECO1)/round1/start_cells.txt SHORT_BEFORE=$(ECO1)/round1/short_before.txt \
 	  OUT=$(ECO1)/round2 $(LAYOUT) eco/repair.tcl 2>&1 | tee $(ECO1)/round2/round.log
 	mkdir -p $(@D)
 	$(call FINISH,$(ECO1)/round2/routed.odb,$(@D))
@@ -393,7 +405,7 @@ COMPARE_MODES := func shift capture
 compare-slack: $(BUILD)/$(LAST)/$(TOP).odb $(BUILD)/$(LAST)/$(TOP).spef
 	mkdir -p $(COMPARE)
 	for mode in $(COMPARE_MODES); do \
-	  DB=$(BUILD)/$(LAST)/$(TOP).odb SPEF=$(BUILD)/$(LAST)/$(TOP).spef SDC=constraints/$$mode.sdc OUT=$(COMPARE)/$$mode.tsv \
+	  DB=$(BUILD)/$(LAST)/$(TOP).odb SPEF=$(BUILD)/$(LAST)/$(TOP).spef SDC=$(SDC_DIR)/$$mode.sdc OUT=$(COMPARE)/$$mode.tsv \
 	    $(LAYOUT) scripts/compare_slack.tcl > $(COMPARE)/$$mode.log 2>&1; \
 	done
 	python3 scripts/compare_slack.py --signoff $(COMPARE_SIGNOFF) --flow $(COMPARE) --modes $(COMPARE_MODES) \

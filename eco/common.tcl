@@ -195,6 +195,11 @@ proc repair_patch {} {
   # buffered. Only the patch's nets are free, so the bound reaches no start net.
   set_max_fanout $eco_max_fanout [current_design]
   repair_design
+  # The added cells stand in fill sites spread over the block, and the area they take counts for
+  # little, so ECO_REPAIR_SETTINGS may price area lower for the setup repair than the flow does.
+  if {[info exists ::env(ECO_REPAIR_SETTINGS)] && $::env(ECO_REPAIR_SETTINGS) ne ""} {
+    source $::env(ECO_REPAIR_SETTINGS)
+  }
   repair_timing -setup -setup_margin $setup_margin
   report_worst_slack -max -digits 1
 

@@ -196,6 +196,8 @@ def main():
     parser.add_argument('--liberty', action='append', required=True)
     parser.add_argument('--out', required=True)
     parser.add_argument('--frozen-except', help='sign-off configuration part that lists the replaced cells')
+    parser.add_argument('--changed', action='append', default=[],
+                        help='pattern of end point cells whose logic the patch changes (a regular expression)')
     arguments = parser.parse_args()
 
     outputs = read_directions(arguments.liberty)
@@ -284,12 +286,21 @@ def main():
             stack.pop()
         return reaches[net]
 
+    # The patch also changes logic between registers that both netlists have. Their end points are
+    # named, and each of them whose cone differs in structure from the base's is changed.
+    named = [re.compile(pattern) for pattern in arguments.changed]
+
+    def named_change(point, net):
+        if not any(pattern.match(point[0]) for pattern in named):
+            return False
+        return patched_signature(net) != base_signature(base_points[point])
+
     changed = []
     new_points = []
     for point, net in sorted(patched_points.items()):
         if point not in base_points:
             new_points.append(point)
-        elif reaches_added(net):
+        elif reaches_added(net) or named_change(point, net):
             changed.append(point)
 
     # Cells copied from the patched netlist: the cones of changed and new end points

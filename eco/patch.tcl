@@ -97,7 +97,9 @@ foreach entry $cells {
   if {[regexp {^DFF([HL])QNx([123])_ASAP7_75t_(L|SL)$} $master -> edge size threshold]} {
     set inst [odb::dbInst_create $block [$db findMaster SDF${edge}x${size}_ASAP7_75t_$threshold] [escaped $name]]
     lappend scan_flops $inst
-  } elseif {[string match ICG* $master]} {
+  } elseif {[string match ICG* $master] || [string match DFFASRHQN* $master]} {
+    # clock gates, and flops with an asynchronous reset, which stay off the chains like the
+    # frozen flow's synchronizers
     set inst [odb::dbInst_create $block [$db findMaster $master] [escaped $name]]
   } elseif {[regexp {^(DFF|DHL|DLL)} $master]} {
     error "eco: added register $name is a $master, which has no scan twin"
@@ -236,14 +238,19 @@ proc flop_group {inst} {
 set reconnected {}
 foreach entry $reconnects {
   lassign $entry name pin kind target
-  set iterm [[find_inst $name] findITerm $pin]
+  set inst [find_inst $name]
+  set iterm [$inst findITerm $pin]
   set old [$iterm getNet]
+  # the clock tree stage keeps its gates dont_touch, which holds their enables too
+  set was_dont_touch [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
   $iterm disconnect
   if {$kind eq "new"} {
     $iterm connect [new_net $target]
   } else {
     $iterm connect [find_net $target]
   }
+  $inst setDoNotTouch $was_dont_touch
   lappend reconnected [list $name $pin [$old getName]]
 }
 note "[llength $reconnected] start pins moved to the patch's nets"

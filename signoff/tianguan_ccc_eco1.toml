@@ -45,7 +45,7 @@ sdc = ["constraints/shift.sdc"]
 
 [[mode]]
 name = "capture"
-sdc = ["constraints/capture.sdc"]
+sdc = ["eco/constraints/capture.sdc"]
 
 # Scan inputs in functional mode reach only the scan muxes, which scan_en holds on their
 # functional input; the budget is the test ports' share of the core clock.
@@ -113,19 +113,19 @@ reason = "the widest register, a window mask row, has 25 bits, so write data bit
 scheme = "reset"
 from = ["core_rst_n", "reg_rst_n"]
 modes = ["func"]
-reason = "asynchronous reset pins, each released through its own two-flop reset synchronizer"
+reason = "asynchronous reset pins, each released through a two-flop reset synchronizer in every domain that it resets: reg_rst_n on reg_clk, and core_rst_n on core_clk and, for the register port's done synchronizer, on reg_clk"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_reg_port.request_write", "u_reg_port.request_address", "u_reg_port.request_data"]
 to = ["u_config_regs.*"]
-reason = "request word, held by the register port from the reg_clk edge before request rises until the request ends; the core captures it, and decides config_pending from it, only while its synchronized request is high"
+reason = "request word, loaded by the register port only while request and reg_ack are low, so it is stable from the reg_clk edge at which request rises until request falls; the core captures it, and decides config_pending from it, only while its synchronized request is high, and request falls only at the edge that takes done or at a register port reset, which lasts longer than the core's two-edge synchronizer"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_config_regs.read_data"]
 to = ["u_reg_port.*"]
-reason = "read data, loaded before done rises and held while done is high; the register port loads it only at the rise of its synchronized done"
+reason = "read data, loaded by a read one core edge before done rises; no reset reaches it, and it changes only at the next read, which the core performs only after request has fallen at the edge that loads it into reg_rdata; the register port loads it only at an edge at which request and its synchronized done are both high, and a core reset clears that synchronizer at once"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -152,11 +152,10 @@ committed = "signoff/power_sources.toml"
 built = "build/floorplan/power_sources.toml"
 
 # Goals of the ECO
-# No start cell moves, since the base holds its places. The bounds on added, removed and resized
-# cells and rerouted nets come from the ECO's first sign-off run (1,017, 673, 0 and 3,663), with
-# room for the two clock leaf buffers that followed it and a few repair buffers: the removed cells
-# are exactly the replaced ones, and a start cell may change only by a threshold swap, which no
-# run has needed.
+# No start cell moves, since the base holds its places. The removed cells are exactly the 689 that
+# the patch replaces. The bounds on added cells and rerouted nets leave about 8% over the patch's
+# runs (about 1,000 and 3,700), and a start cell may change only by a threshold swap, which no run
+# has needed.
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -167,7 +166,7 @@ max = 1100
 
 [[goal]]
 figure = "cells_removed"
-max = 673
+max = 689
 
 [[goal]]
 figure = "cells_resized"

@@ -8,6 +8,7 @@ except = [
   "_112566_",
   "_112602_",
   "_113196_",
+  "_113229_",
   "_113233_",
   "_113235_",
   "_113368_",
@@ -21,6 +22,7 @@ except = [
   "_113436_",
   "_113437_",
   "_113492_",
+  "_115238_",
   "_124040_",
   "_124041_",
   "_124042_",
@@ -88,6 +90,10 @@ except = [
   "_129432_",
   "_129433_",
   "_129434_",
+  "_129454_",
+  "_129483_",
+  "_129484_",
+  "_129598_",
   "_129600_",
   "_129601_",
   "_129958_",
@@ -596,6 +602,12 @@ except = [
   "_169281_",
   "_169283_",
   "_169697_",
+  "load_slew33016",
+  "load_slew33021",
+  "load_slew33029",
+  "load_slew35401",
+  "load_slew35404",
+  "load_slew35405",
   "rebuffer25023",
   "rebuffer25045",
   "rebuffer25064",
@@ -621,6 +633,7 @@ except = [
   "rebuffer26754",
   "rebuffer26755",
   "rebuffer26766",
+  "rebuffer29448",
   "rebuffer29461",
   "rebuffer29463",
   "rebuffer29793",
@@ -647,6 +660,9 @@ except = [
   "rebuffer31020",
   "rebuffer31260",
   "rebuffer31261",
+  "rebuffer31860",
+  "rebuffer31862",
+  "rebuffer31863",
   "rebuffer31876",
   "rebuffer31878",
   "rebuffer32071",
