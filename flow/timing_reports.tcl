@@ -49,19 +49,23 @@ read_def $::env(DEF)
 read_spef $::env(SPEF)
 
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
+# SDC_DIR gives the constraints of the layout under check (release 1.3's carry their own capture file)
+set sdc_dir [expr {[info exists ::env(SDC_DIR)] && $::env(SDC_DIR) ne "" ? $::env(SDC_DIR) : "constraints"}]
+read_sdc $sdc_dir/$mode.sdc
 set_propagated_clock [all_clocks]
 
-# The timer infers clock gating checks at the clock muxes' selects. The sign-off does not time
-# them, since test_mode is static and scan_en changes only in a period without pulses.
-set_disable_inferred_clock_gating [get_cells *clock_mux*]
+# Release 1.2's capture constraints lack the exception at the test clock muxes' selects, so
+# MUX_GATING_EXCEPTION adds it here for that layout, as its sign-off timed it.
+if {[info exists ::env(MUX_GATING_EXCEPTION)] && $::env(MUX_GATING_EXCEPTION) eq "1"} {
+  set_disable_inferred_clock_gating [get_cells *clock_mux*]
+}
 
 # Summary
 set summary [open $out/summary.txt w]
 puts $summary "tianguan_ccc, mode $mode, corner $corner, in ps"
 puts $summary "layout $::env(DEF)"
 puts $summary "parasitics $::env(SPEF) (one extraction with the kit's single rule set, for every corner)"
-puts $summary "constraints constraints/$mode.sdc, clocks propagated\n"
+puts $summary "constraints $sdc_dir/$mode.sdc, clocks propagated\n"
 
 # Each search frees the paths of the one before, so the worst path is read before the failing
 # ends are searched.

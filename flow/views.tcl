@@ -55,6 +55,8 @@ if {$view in {SS TT FF}} {
 }
 
 # Constraints of one mode, with the port budgets counted from this layout's clock arrival
-read_sdc constraints/$view.sdc
+# SDC_DIR gives the constraints of the layout under check (release 1.3's carry their own capture file)
+set sdc_dir [expr {[info exists ::env(SDC_DIR)] && $::env(SDC_DIR) ne "" ? $::env(SDC_DIR) : "constraints"}]
+read_sdc $sdc_dir/$view.sdc
 set_propagated_clock [all_clocks]
 write_sdc -no_timestamp $out/tianguan_ccc_$view.sdc

@@ -32,7 +32,7 @@ switch $mode {
     set dynamic_scale 1.0
   }
   capture {
-    set sdc constraints/capture.sdc
+    set sdc [expr {[info exists ::env(SDC_DIR)] && $::env(SDC_DIR) ne "" ? $::env(SDC_DIR) : "constraints"}]/capture.sdc
     set dynamic_scale 4.0
   }
   default {

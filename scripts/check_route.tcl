@@ -213,17 +213,19 @@ if {$part eq "layout"} {
   }
   read_spef -corner [lindex $corners 0] [input_file parasitics $::env(SPEF)]
   set ::clock_tree_built 1
-  read_sdc [input_file constraints constraints/$mode.sdc]
+  set sdc_dir [expr {[info exists ::env(SDC_DIR)] && $::env(SDC_DIR) ne "" ? $::env(SDC_DIR) : "constraints"}]
+  read_sdc [input_file constraints $sdc_dir/$mode.sdc]
   foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells get_lib_pins} {
     rename ::$command {}
     rename ::checked_$command ::$command
   }
   set_propagated_clock [all_clocks]
   puts "read: [llength [all_clocks]] clocks in mode $mode"
-  # This timer infers a clock gating check at each root and test clock mux's select, which the
-  # sign-off does not time: the selects are test_mode, which is static, and scan_en, which the
-  # test protocol changes only in a period without clock pulses (Plan, "Clocks and modes").
-  set_disable_inferred_clock_gating [get_cells *clock_mux*]
+  # Release 1.2's capture constraints lack the exception at the test clock muxes' selects, so
+  # MUX_GATING_EXCEPTION adds it here for that layout, as its sign-off timed it.
+  if {[info exists ::env(MUX_GATING_EXCEPTION)] && $::env(MUX_GATING_EXCEPTION) eq "1"} {
+    set_disable_inferred_clock_gating [get_cells *clock_mux*]
+  }
   if {"constraints" in $checks} {
     check [expr {![llength $::unmatched]}] "every object query of the $mode constraints finds something[expr {[llength $::unmatched] ? ": [first $::unmatched]" : ""}]"
     # Unconstrained endpoints count as a miss unless each is an input bit that reads nothing (the

@@ -29,7 +29,11 @@ read_spef -corner fast $::env(SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
-set_disable_inferred_clock_gating [get_cells *clock_mux*]
+# Release 1.2's capture constraints lack the exception at the test clock muxes' selects, so
+# MUX_GATING_EXCEPTION adds it here for that layout, as its sign-off timed it.
+if {[info exists ::env(MUX_GATING_EXCEPTION)] && $::env(MUX_GATING_EXCEPTION) eq "1"} {
+  set_disable_inferred_clock_gating [get_cells *clock_mux*]
+}
 
 # Every end of each group, once
 set file [open $::env(OUT).new w]

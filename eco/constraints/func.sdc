@@ -1,0 +1,3 @@
+# Functional mode of release 1.3, in ps and fF
+
+source constraints/func.sdc
