@@ -362,3 +362,38 @@ requirements, the plan and the design at release 1.2.
        well as at the sign-off.
      - The sign-off's frozen check on the ECO's layout and on each round's
        database before routing.
+   * - E6
+     - A core reset that falls after the core side has answered a read but
+       before the register port has taken the answer clears ``done`` and the
+       read data under it. The port then acknowledges the read while the core
+       is in reset, with ``reg_rdata`` = 0.
+     - high
+     - The core reset clears the port's done synchronizer at once, through a
+       reset synchronizer on ``reg_clk``, so the port drops the answer and the
+       core side performs the request again after the reset. The read data
+       has no reset.
+     - The testbench's register port runs under a core reset, with the fall
+       swept in 100 ps steps across the done crossing and the acknowledge.
+   * - E7
+     - The core side performs a request again when it sees it after a core
+       reset, and the port takes any done during a registered request as its
+       answer. The rerun's done can answer the master's next request before
+       the core side has seen it.
+     - high
+     - The port passes a request on only after ``done`` has fallen, withdraws
+       it at the edge that takes its answer, and holds ``reg_ack`` until
+       ``reg_req`` falls. An acknowledged request is no longer pending, so it
+       is not performed again.
+     - As E6, with a master that raises its next request as soon as it sees
+       ``reg_ack`` low, and every acknowledge checked against its request.
+   * - E8
+     - The capture constraints handed off set no clock gating exception at
+       the test clock muxes. A timer that infers clock gating checks reads
+       about -4.8 ns of hold at their selects, which the scripts hid by
+       adding the exception themselves.
+     - medium
+     - Release 1.3's capture constraints carry the exception, with the
+       ``scan_en`` protocol as the reason, and the scripts time them as they
+       are handed off.
+     - The routed-design check and the hand-off timing reports on the
+       ECO's layout, which add no exception of their own.

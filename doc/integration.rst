@@ -183,12 +183,15 @@ core, with a four-phase request and acknowledge on ``reg_clk`` edges:
    ``reg_req``, and holds all four until ``reg_ack`` rises.
 2. For a read, ``reg_rdata`` is valid from the edge at which ``reg_ack``
    rises until ``reg_ack`` falls.
-3. The master lowers ``reg_req``, and ``reg_ack`` falls afterwards.
+3. The master lowers ``reg_req``, and ``reg_ack`` falls at the first edge at
+   which ``reg_req`` is low.
 4. A new request may start once ``reg_ack`` is low.
 
-A request takes about three ``reg_clk`` periods plus the core side's own
-wait, which is long for a ``MASK`` or ``THRESHOLD`` write during traffic (see
-Configuration). Addresses are word addresses, an address outside the map
+``reg_ack`` rises once for each request and never while the core is in
+reset. A read, or a write other than to ``MASK`` and ``THRESHOLD``, that meets
+no reset is acknowledged within 8 ``reg_clk`` periods. A ``MASK`` or
+``THRESHOLD`` write waits for the stored events, which is long during traffic
+(see Configuration). Addresses are word addresses, an address outside the map
 reads 0, ignores writes and is still acknowledged, and ``reg_req`` must be
 low while ``reg_rst_n`` is low. The register map is in Interface, section
 "Register port".
@@ -232,8 +235,12 @@ A core reset alone clears the counters and restores the window table and the
 thresholds to their reset values, so software must load them again after
 every core reset. It also empties the bin store, the track store and the
 record path. While the core is in reset, ``bin*_ready`` and ``trk_ready`` are
-low, ``rec_valid`` is low, and a register request waits without ``reg_ack``
-until the core has left reset. A core reset can fall between the two beats of
+low, ``rec_valid`` is low, and a register request is not acknowledged until
+the core has left reset. A request that the core reset meets before its
+``reg_ack`` has risen is performed after the reset, and a write then takes
+effect after it. A request already acknowledged stays complete, and the reset
+clears a configuration write with the rest (Interface, "Core reset during a
+register request"). A core reset can fall between the two beats of
 a record, so the consumer should drop a record whose second beat has not come
 when the block is reset.
 
@@ -262,8 +269,8 @@ realign the block within that event, and the loss shows in ``BIN_RESYNC``,
 
 A register port reset alone clears only the port's own logic, so ``reg_ack``
 is low. The core, its configuration and its traffic carry on. A request in
-progress is abandoned by the core side when it sees ``reg_req`` fall, and a
-configuration write that had not taken effect by then never does, so
+progress is abandoned by the core side when it sees the port's request fall,
+and a configuration write that had not taken effect by then never does, so
 software must repeat it.
 
 Configuration
@@ -418,7 +425,10 @@ every group's clock mux selects ``scan_clk0``, so capture pulses are given on
 
 ``test_mode`` and ``scan_en`` switch the clock muxes, so they must change only
 in a test clock period without pulses on any scan clock. ``test_mode`` is set
-before the first pattern and kept. A pattern runs as follows.
+before the first pattern and kept. The capture constraints therefore set no
+clock gating check at the selects of the four test clock muxes, where a timer
+would otherwise infer one against ``scan_en`` (about -4.8 ns of hold). A
+pattern runs as follows.
 
 .. list-table::
    :header-rows: 1
@@ -669,6 +679,27 @@ and 17 (735 to 751 flops each), and the transfer flop is in group 1, on chain
 5,909 to 5,964 (0.9% apart). The chain description of release 1.3 replaces
 release 1.2's, and test patterns must be generated again for the three
 chains.
+
+Register port repair
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 also repairs the register port handshake under a core reset
+alone and the capture constraints of the hand-off set. Releases 1.0 to 1.2
+carry these faults:
+
+- A read whose answer the core side had given just before a core reset could
+  be acknowledged while the core was in reset, with ``reg_rdata`` = 0.
+- After a core reset that met a request before ``reg_req`` fell, the core side
+  performed the request again and its second acknowledge could answer the
+  master's next request before the core side had seen it.
+- The capture constraints lacked the exception at the test clock muxes, so a
+  timer that infers clock gating checks reported about -4.8 ns of capture
+  hold at their selects.
+
+Software for those releases should not make register requests around a core
+reset, and should read ``reg_rdata`` only for a request raised after the last
+core reset has ended. Their capture constraints need the exception above
+added by the integrator.
 
 Known weaknesses and open items
 -------------------------------

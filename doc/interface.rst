@@ -94,7 +94,7 @@ Ports
      - in
      - 1
      -
-     - Register port clock, 100 MHz, asynchronous to ``core_clk``. South edge.
+     - Register port clock, 100 MHz or slower, asynchronous to ``core_clk``. South edge.
    * - ``reg_rst_n``
      - in
      - 1
@@ -232,8 +232,9 @@ Each is computed exactly and then saturated to its field.
 
 Tracks that take no lane
    A valid track with eta row 24 or more, or phi column 48 or more, is dropped
-   and counted in ``TRK_OFFGRID``. Valid tracks beyond the first 4 x LANES of
-   an event are dropped and counted in ``TRK_EXCESS``. Neither sends a record.
+   and counted in ``TRK_OFFGRID``. Valid on-grid tracks beyond the first
+   4 x LANES on-grid tracks of an event are dropped and counted in
+   ``TRK_EXCESS``. Neither sends a record.
    Every other valid track gets exactly one record.
 
 Event tags and pairing
@@ -248,7 +249,11 @@ marker, while the other stream waits, and the comparison repeats
 (``BIN_RESYNC`` counts each discarded event). Two tags exactly 128 apart are
 neither older nor newer; alignment then discards stream 1's event. Alignment
 goes on while the bin store has no free half and while a configuration write
-is pending, since a discarded event needs neither.
+is pending, since a discarded event needs neither. When both streams show
+first beats with equal tags at an edge ``E``, each having taken its previous
+last marker before ``E``, and from ``E`` on a half of the bin store is free
+and no configuration write is pending, both first beats transfer at
+``E + 2``.
 
 A stored bin event is paired with the track event of the same tag. When the
 oldest stored bin event and the oldest track event carry different tags, the
@@ -263,14 +268,17 @@ and is dropped by pairing.
 Framing errors
    A bin event is bad when a last marker arrives before beat 384 on either
    stream, when beat 384 lacks its marker, or when a beat's tag differs from
-   the tag of the event's first beat. Both streams then discard through their
-   next last marker, the event is counted once in ``BIN_BAD`` and never read,
-   and its tracks are later dropped by pairing.
+   the tag of the event's first beat. Each stream that has not yet taken a
+   last marker in the bad event then discards through its next one, the event
+   is counted once in ``BIN_BAD`` and never read, and its tracks are later
+   dropped by pairing.
 
    A track word whose tag differs from the current track event's tag ends
    that event before the word, as if the previous word had carried
    ``trk_last`` (counted in ``TRK_BOUNDARY``). So a lost ``trk_last`` costs no
-   event. Invalid words without ``trk_last`` are ignored, tag included.
+   event. When that word is not stored (an off-grid track), the end takes
+   effect when the next stored word (an on-grid track or a marker) arrives.
+   Invalid words without ``trk_last`` are ignored, tag included.
 
 Back-pressure
    ``rec_ready`` low fills the record memory (128 beats), then holds the start
@@ -283,10 +291,20 @@ Register port
 A request is four-phase on ``reg_clk``. The master sets ``reg_we``,
 ``reg_addr`` and ``reg_wdata`` and raises ``reg_req``, and holds all four until
 ``reg_ack`` rises. For a read ``reg_rdata`` is valid from the ``reg_clk`` edge
-at which ``reg_ack`` rises until ``reg_ack`` falls. The master then lowers
-``reg_req``, and ``reg_ack`` falls afterwards. A new request may start once
-``reg_ack`` is low. Each request takes about three ``reg_clk`` periods plus the
-core side's own wait.
+at which ``reg_ack`` rises until ``reg_ack`` falls, and a write leaves
+``reg_rdata`` as it was. The master then lowers ``reg_req``, and ``reg_ack``
+falls at the first ``reg_clk`` edge at which ``reg_req`` is low. A new request
+may start once ``reg_ack`` is low.
+
+``reg_ack`` rises once for each request, at an edge at which ``reg_req`` is
+high, after the core side has performed that request. It never rises while the
+core is in reset, that is at an edge at which ``core_rst_n`` is low or before
+the fifth ``reg_clk`` edge after ``core_rst_n`` rises. A read returns the value
+that its register holds at the core edge at which the core side performs it,
+which comes after ``reg_req`` rises.
+
+A read, or a write other than to ``MASK`` and ``THRESHOLD``, that meets no
+reset is acknowledged within 8 ``reg_clk`` periods of ``reg_req`` rising.
 
 Addresses are word addresses. An address that is not in the map reads 0 and
 ignores writes; it is still acknowledged. Read-only fields ignore writes.
@@ -314,7 +332,7 @@ ignores writes; it is still acknowledged. Read-only fields ignore writes.
      - ``STATUS``
      - RO
      - 1, 1
-     - Bit 0: bin store empty (no event stored or being written). Bit 1: record path empty.
+     - Bit 0: bin store empty (no event stored or being written). Bit 1: record path empty (every beat of the batches loaded so far has transferred).
    * - 0x010
      - ``EVENTS_DONE``
      - RO
@@ -349,7 +367,7 @@ ignores writes; it is still acknowledged. Read-only fields ignore writes.
      - ``TRK_EXCESS``
      - RO
      - 0
-     - Valid tracks beyond 4 x LANES in an event.
+     - Valid on-grid tracks beyond the first 4 x LANES on-grid tracks of an event.
    * - 0x017
      - ``TRK_BOUNDARY``
      - RO
@@ -370,6 +388,8 @@ ignores writes; it is still acknowledged. Read-only fields ignore writes.
      - RW
      - 0
      - Energy threshold of layer ``k`` (k = 0 to 11), bits 15:0.
+
+Bits outside a register's fields read 0 and ignore writes.
 
 The eight counters from ``EVENTS_DONE`` to ``TRK_BOUNDARY`` are 16 bits
 wide, start at 0 and stop at 65535, and a ``CONTROL`` clear sets them to 0.
@@ -393,7 +413,8 @@ Configuration writes
    write takes effect and is acknowledged, and the bin streams resume. So
    every event is thresholded and windowed with one configuration: the events
    before the write use the old value and the events after it the new one. A
-   write to ``CONTROL`` and every read complete at once.
+   write to ``CONTROL``, to a read-only or an unmapped address, and every
+   read complete at once.
 
 Resets
 ------
@@ -406,7 +427,14 @@ clock after the pin rises. ``bin0_ready``, ``bin1_ready``, ``trk_ready`` and
 ``reg_rst_n`` falls, without waiting for a clock edge, so no transfer is taken
 by logic in reset. They rise again no earlier than the fourth edge after the
 pin rises, one edge after the logic behind them has left reset, so the first
-transfer after a reset can happen at the fifth edge.
+transfer after a reset can happen at the fifth edge. An input that discards
+after a core reset raises its ``ready`` at the fourth edge, so its first
+transfer is at the fifth edge when its ``valid`` is high before that edge.
+
+Each reset pin must stay low for at least 0.4 of a period of its clock. A
+pulse that falls and rises between two edges resets the logic behind the pin
+as a longer one does, and the edge after it is the first edge after the pin
+rises.
 
 Core reset alone
    Clears every core-side control register, the counters, the window table
@@ -414,18 +442,39 @@ Core reset alone
    the track store and the record path. Software must load the configuration
    again before it resumes traffic. While the core is in reset,
    ``bin*_ready`` and ``trk_ready`` are low, ``rec_valid`` is low, and a
-   register request waits without ``reg_ack`` until the core has left reset.
+   register request is not acknowledged until the core has left reset.
    After the reset each input discards words up to and including its next
    last marker, because the reset may have cut an event. A source therefore
    sends one marker (a beat with ``bin*_last``, a track word with valid low
-   and ``trk_last``) after a core reset, or loses its next event.
+   and ``trk_last``) after a core reset, or loses its next event. Words and
+   beats discarded after a core reset are counted in no counter.
+
+Core reset during a register request
+   The outcome depends on how far the request has gone when ``core_rst_n``
+   falls, and not on the reset's length.
+
+   - Before the core side has performed the request, or with the request
+     raised while the core is in reset: the request waits, the core side
+     performs it after the core has left reset, and ``reg_ack`` rises then.
+   - After the core side has performed the request but before ``reg_ack`` has
+     risen: the register port drops that answer, the core side performs the
+     request again after the reset, and ``reg_ack`` rises once, then. A read
+     returns the value after the reset, and a write takes effect again.
+   - After ``reg_ack`` has risen: the request is complete. ``reg_ack`` stays
+     high until ``reg_req`` falls, and the core side does not perform the
+     request again.
+
+   So a write acknowledged after the reset is in force after it, and a
+   configuration write acknowledged before the reset is cleared by it, as is
+   all configuration.
 
 Register port reset alone
    Clears the register port's own logic, so ``reg_ack`` is low. The core, its
    configuration and its traffic carry on. A request in progress is abandoned
-   by the core side when it sees ``reg_req`` fall; a configuration write that
-   had not taken effect by then never does. ``reg_req`` must be low while
-   ``reg_rst_n`` is low.
+   by the core side when it sees the register port's request fall; a
+   configuration write that had not taken effect by then never does. The
+   next request waits until the core side has finished the one before.
+   ``reg_req`` must be low while ``reg_rst_n`` is low.
 
 Where requests meet
 -------------------
@@ -449,9 +498,9 @@ Where requests meet
    * - Framing error on a bin stream
      - The event is bad on both streams and is never read.
    * - Register request during a core reset
-     - Waits, then completes after the reset. A configuration write completes on the empty block at once.
+     - Waits, then is performed after the reset, and ``reg_ack`` rises then. A configuration write completes on the empty block at once.
    * - Core reset after the core side has finished a request but before ``reg_req`` falls
-     - The core side sees the request again after the reset and runs it once more: ``reg_ack`` falls and rises again, and a write takes effect again.
+     - If ``reg_ack`` has not risen, the request is performed again after the reset and acknowledged once, then. If it has risen, the request is complete: ``reg_ack`` stays high until ``reg_req`` falls, and the request is not performed again.
    * - Register port reset during a request
      - The request is abandoned unless it had completed.
    * - Two register requests

@@ -220,8 +220,9 @@ Schedule rules:
    differ. The older side is dropped at ``S``: a bin event releases its half,
    and a track event empties the staging and the fetcher skips the words of
    that track event that are still stored (reading them, one per edge, as in
-   rule 4; there are none if the staged batch ended its event). No load or
-   drop follows at ``S + 1``.
+   rule 4; there are none if the staged batch ended its event). A word of the
+   next tag read while skipping is examined as the first word of the next
+   track event, not read again. No load or drop follows at ``S + 1``.
 6. **Batch load** happens at the first edge ``S`` at which all of these held
    before ``S``: the previous batch has launched its last read at least one
    edge earlier (``S >= R + 2`` for it); the event is complete (``S >= W + 1``); the staging is full; the
@@ -538,13 +539,40 @@ such a write is pending (Interface, section "Register port").
 Register port crossing
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The request (``reg_req`` registered on ``reg_clk``) crosses into the core
-through a two-flop synchronizer. The core side captures the held address,
-direction and data when the synchronized request rises, performs the access
-and raises a done flag, which crosses back through a two-flop synchronizer
-and becomes ``reg_ack``. Read data is captured on ``reg_clk`` when the
-synchronized done flag rises, and is held by the handshake until then. A
-synchronized request that falls before the access is done abandons it.
+The register port passes ``reg_req`` on as its request once the core side has
+lowered done from the request before, and holds the address, direction and
+data from that edge. The request crosses into the core through a two-flop
+synchronizer. The core side captures the held word when the synchronized
+request rises, performs the access and raises a done flag, which crosses back
+through a two-flop synchronizer. At the first ``reg_clk`` edge at which the
+synchronized done is high while the request is pending, the port raises
+``reg_ack``, loads ``reg_rdata`` for a read and withdraws the request, so each
+done answers the request that is pending. ``reg_ack`` then stays high until
+``reg_req`` falls. The core side lowers done when it sees the request fall.
+
+The core reset reaches the port through a reset synchronizer of its own on
+``reg_clk``. It clears the done synchronizer as soon as ``core_rst_n`` falls
+and holds it until the second ``reg_clk`` edge after the pin rises. A done
+that the port has not taken when the core goes into reset is dropped, and the
+request, still pending, is performed again after the reset. An acknowledged
+request is no longer pending, so the core side does not see it again. The
+read data has no reset and changes only at the next read, so it is stable
+whenever the port can load it. As for any asynchronous reset, a fall of
+``core_rst_n`` within a flop's setup time of a ``reg_clk`` edge can act at
+that edge or at the next.
+
+A register port reset withdraws the request, and the core side abandons an
+access that it has not performed. The done synchronizer is not cleared by it,
+so the next request waits until the core side has finished the one before.
+This relies on ``core_clk`` being much faster than ``reg_clk`` (1.443 GHz
+against 100 MHz or slower), so that the core side sees a withdrawn request
+long before a register port reset ends.
+
+The core captures the request at the edge after its synchronized request
+rises. A read, or a write other than to ``MASK`` and ``THRESHOLD``, is
+performed and raises done at the next edge, so it completes at the fourth
+core edge after the ``reg_clk`` edge that registers ``reg_req``, or at the
+fifth when the first synchronizer flop resolves late.
 
 Records counter (release 1.3)
 -----------------------------

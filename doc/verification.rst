@@ -75,13 +75,6 @@ accepted and is not older than the last one acknowledged by then. Its records
 must all match one version, and never an older one than the event before it.
 A write that was abandoned is never a candidate.
 
-The cycle model stops predicting in one case that the specification leaves
-open. When the unread words of a dropped track event end on a tag change
-rather than a last bit, it is not said whether the word with the new tag is
-read once or twice. The model picks up again at the next idle point (every record
-out, nothing stored), and records are still checked in full meanwhile. No run
-reaches this case.
-
 Records sent
 ~~~~~~~~~~~~
 
@@ -900,28 +893,14 @@ Readings of the specification
 Where Interface allows more than one reading, the bench takes the one below.
 The RTL agrees with each.
 
-- Interface ("Resets") says the handshake outputs rise again at the fourth
-  edge after the pin rises. The bench reads this as the edge at which they
-  rise, so they are first seen high, and the first transfer is taken, at the
-  fifth edge. An input that discards after a core reset is never held back,
-  so the bench expects its ``ready`` at exactly that edge. The same holds for
-  ``reg_ack``, which can first be seen high at the fifth ``reg_clk`` edge.
 - The record FIFO holds a produced beat back only while ``rec_ready`` is
   low, because stored beats leave at one per cycle (Plan, "Record writer").
   Rule 9 gives the unhindered case, and the bench applies the same timing
   after every stall.
 - The reset at power-on is a core reset like any other, so the inputs discard
   up to their first marker.
-- An early ``bin*_last`` ends its own stream's discard. The other stream
-  discards up to its own next last marker.
-- ``TRK_EXCESS`` counts valid on-grid tracks beyond the first 4 x LANES.
-  The tests never mix off-grid tracks into an event with excess tracks, so the
-  other reading is not exercised.
 - ``reg_rdata`` has no reset value in Interface, so the bench reads it only
   while ``reg_ack`` is high.
-- Interface gives no shortest ``core_rst_n`` pulse. A pulse that falls and
-  rises between two edges resets the core like any other, and the edge after
-  it is the first edge after the pin rises.
 - The request synchronizer is core-side logic, so a core reset clears it and
   it takes a waiting request at the third edge after the pin rises at the
   earliest. Plan ("Register port crossing") has the core capture the request
@@ -943,7 +922,8 @@ Not checked
 - Counter saturation at 65535, and a ``CONTROL`` clear in the same edge as an
   increment.
 - A tag change inside a bin event, and beat 384 without its marker.
-- The skip of a dropped track event that ends on a tag change (see above).
+- The skip of a dropped track event that ends on a tag change, which no run
+  reaches.
 - Lane counts other than the default in sign-off, since the bench never
   overrides the parameter.
 - The scan chains themselves, which the scan shift simulation covers. In
