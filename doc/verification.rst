@@ -43,6 +43,22 @@ Every input sends one marker after each core reset, including the one at
 start-up, because Interface ("Resets") makes every input discard up to its next
 last marker.
 
+A monitor judges every ``reg_ack`` against the request that it answers
+(Interface, "Register port" and "Core reset during a register request"). It
+must rise once per request, at an edge at which ``reg_req`` is high, no
+earlier than the core side could have performed the request, never at an
+edge at which ``core_rst_n`` is low nor before the fifth ``reg_clk`` edge
+after it rises, and it must fall at the first edge at which ``reg_req`` is
+low. A request must be acknowledged within 8 ``reg_clk`` periods of
+``reg_req`` rising or of the end of the core reset that met it. Every read
+value the bench knows is checked, and a write met by a core reset before its
+acknowledge must be in force after the reset. In run release 1.3's
+``core_reset`` the monitor checked 1,370 acknowledges, 638 of them after a
+core reset that met the request, and 673 read values. On release 1.2's
+register port the same run fails: ``reg_ack`` rose at an edge with
+``core_rst_n`` low, before the fifth edge after it rose, and while
+``reg_req`` was low, and it stayed high after ``reg_req`` fell.
+
 Reference model
 ---------------
 
@@ -296,7 +312,18 @@ Runs
        at once, so that the first one's records leave while the second is
        written, and ``core_rst_n`` low for 0.4 of a period between two edges
        just after a record's second beat has transferred. ``RECORDS_SENT`` is
-       read right after it, and one more event follows.
+       read right after it, and one more event follows. Then register
+       requests met by core resets on an idle block: an ``INFO`` read whose
+       done the core raised before ``core_rst_n`` fell 0.05 ns after the
+       second ``reg_clk`` edge, a ``MASK[3]`` write met by a reset just before
+       that edge and followed at once by an ``INFO`` read, and falls swept in
+       0.1 ns steps from the edge that registers the request to just after
+       the acknowledge, each with a read and a write (table entries, a
+       ``CONTROL`` clear, a counter), with reset lengths of one core period,
+       one shorter than the crossing and two longer. Requests raised in
+       reset, and falls after ``reg_ack`` while the master holds ``reg_req``,
+       follow. The master raises its next request as soon as it sees
+       ``reg_ack`` low.
      - L3, S1, S5
    * - ``test=reg_reset``
      - A register port reset in mid-traffic, once records have been sent, and
