@@ -795,6 +795,26 @@ Records of the deciding runs are beside this file.
      - 0
      - 14,190
      - eco1-signoff-3
+   * - eco1-g
+     - 5
+     - register port repair added to the ECO (39 changed end points, 813 cells added, 689 replaced), ECO routed and extracted
+     - +24.8
+     - 0
+     - +6.0 (func, FF)
+     -
+     - 0
+     - 14,190
+     - eco1-repair
+   * - eco1-h
+     - 5
+     - the ECO's setup repair prices area at 20% per 1% of period; 1,024 cells added, 689 removed, none moved or resized
+     - +26.0
+     - 0
+     - +6.0 (func, FF)
+     -
+     - 0
+     - 14,190
+     - eco1-repair
 
 From signoff-1 on, slack is the sign-off's (its own extraction) where the
 column says so, and the layout has the frozen outline.
