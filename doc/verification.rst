@@ -52,8 +52,8 @@ after it rises, and it must fall at the first edge at which ``reg_req`` is
 low. A request must be acknowledged within 8 ``reg_clk`` periods of
 ``reg_req`` rising or of the end of the core reset that met it. Every read
 value the bench knows is checked, and a write met by a core reset before its
-acknowledge must be in force after the reset. In run release 1.3's
-``core_reset`` the monitor checked 1,370 acknowledges, 638 of them after a
+acknowledge must be in force after the reset. In the ``core_reset`` run of
+run eco1-bench the monitor checked 1,370 acknowledges, 638 of them after a
 core reset that met the request, and 673 read values. On release 1.2's
 register port the same run fails: ``reg_ack`` rose at an edge with
 ``core_rst_n`` low, before the fifth edge after it rose, and while
@@ -694,15 +694,14 @@ error in that edge while such reads are due.
        edge of ``scan_clk3`` in shift.
    * - The core request synchronizer's first stage without reset
        (``u_config_regs.u_request_sync``)
-     - Caught in ``core_reset``, from both starts. The first stage follows
-       the request through the reset, so the read that waits on the first
-       reset reaches the core one edge early. That reset is released so that
-       a ``reg_clk`` edge falls between the fifth and sixth core edges after
-       the pin rises, and ``reg_ack`` is then seen at the third ``reg_clk``
-       edge after the sixth core edge, one early. The check of that bound
-       and the aligned release are both new. A done flag one core edge early
-       moves ``reg_ack`` only when a ``reg_clk`` edge falls between the two,
-       which a release at random meets about once in fourteen.
+     - Survives the sign-off's draw on release 1.3's register port (run
+       eco1-bench). The first stage follows the request through the reset,
+       so a request that waits on a core reset reaches the core one edge
+       early. The repaired port holds its done synchronizer cleared until
+       the second ``reg_clk`` edge after ``core_rst_n`` rises, long after the
+       core side has performed the request either way, so the early edge
+       shows at no port. On release 1.2's port the ``core_reset`` run catches
+       it, since there ``reg_ack`` followed the first done that crossed.
    * - A clock gate's test enable inverted (the capture gate of
        ``u_bank_g1_p6``)
      - Not observable at the pins, and it passes every run. The capture
