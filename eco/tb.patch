@@ -50,7 +50,7 @@ index 89092ff..a2757dc 100644
        bin_writer(now, sample);
        track_input(now, sample);
 diff --git a/tb/tianguan_ccc_tb.sv b/tb/tianguan_ccc_tb.sv
-index ba7e54b..39b8657 100644
+index ba7e54b..775cae9 100644
 --- a/tb/tianguan_ccc_tb.sv
 +++ b/tb/tianguan_ccc_tb.sv
 @@ -16,6 +16,7 @@ module tianguan_ccc_tb;
@@ -61,7 +61,7 @@ index ba7e54b..39b8657 100644
  
    typedef struct {
      bit [383:0] data;
-@@ -143,26 +144,67 @@ module tianguan_ccc_tb;
+@@ -143,26 +144,68 @@ module tianguan_ccc_tb;
    bit         core_pin_was_low = 1'b0;
    bit         core_pin_fell = 1'b0;
    int         core_edges_since_release = 1000;
@@ -125,6 +125,7 @@ index ba7e54b..39b8657 100644
 +  bit         edge_performed = 1'b0;
 +  int         edge_after_perform = 0;
 +  bit         edge_write = 1'b0;
++  bit [11:0]  edge_address = '0;
 +  bit         edge_known = 1'b0;
 +  bit [31:0]  edge_expected = '0;
 +  bit         lanes_known = 1'b0;
@@ -135,7 +136,7 @@ index ba7e54b..39b8657 100644
    initial begin
      bin_data[0] = '0;
      bin_data[1] = '0;
-@@ -399,6 +441,7 @@ module tianguan_ccc_tb;
+@@ -399,6 +442,7 @@ module tianguan_ccc_tb;
      sample.trk_data    = trk_data;
      sample.rec_valid   = rec_valid;
      sample.rec_ready   = rec_ready;
@@ -143,7 +144,7 @@ index ba7e54b..39b8657 100644
  
      // Handshake outputs fall with the pin. The logic leaves reset at the third edge after the
      // pin rises and the outputs rise at the fourth, so the first transfer is at the fifth.
-@@ -410,7 +453,6 @@ module tianguan_ccc_tb;
+@@ -410,7 +454,6 @@ module tianguan_ccc_tb;
        core_pin_was_low         = !core_rst_n;
        core_edges_since_release = core_rst_n ? 1 : 0;
        core_in_reset            = 1'b1;
@@ -151,7 +152,7 @@ index ba7e54b..39b8657 100644
        if (reg_req)
          request_in_core_reset = 1'b1;
      end else begin
-@@ -418,8 +460,18 @@ module tianguan_ccc_tb;
+@@ -418,8 +461,18 @@ module tianguan_ccc_tb;
        if (core_edges_since_release < 1000)
          core_edges_since_release++;
        core_in_reset = core_edges_since_release <= 4;
@@ -172,7 +173,7 @@ index ba7e54b..39b8657 100644
      end
  
      if (!test_mode && scan_out !== 32'h0)
-@@ -462,6 +514,7 @@ module tianguan_ccc_tb;
+@@ -462,6 +515,7 @@ module tianguan_ccc_tb;
  
      core_pin_fell = 1'b0;
      if (first_low) begin
@@ -180,7 +181,7 @@ index ba7e54b..39b8657 100644
        model.core_reset(edge_count);
        configs.restart(edge_count);
        restart_checker();
-@@ -474,6 +527,58 @@ module tianguan_ccc_tb;
+@@ -474,6 +528,58 @@ module tianguan_ccc_tb;
        note(model.notes.pop_front());
    end
  
@@ -239,7 +240,7 @@ index ba7e54b..39b8657 100644
    // sources and record sink
    always @(negedge port_clk) begin
      for (int s = 0; s < 2; s++) begin
-@@ -501,67 +606,182 @@ module tianguan_ccc_tb;
+@@ -501,67 +607,183 @@ module tianguan_ccc_tb;
        trk_last  = trk_queue[0].last;
      end
  
@@ -319,20 +320,20 @@ index ba7e54b..39b8657 100644
 +            fail($sformatf("reg_ack rose at register port edge %0d after core_rst_n rose, the fifth at the earliest",
 +                           edge_core_release));
 +          if (watch_rises > 0)
-+            fail($sformatf("reg_ack rose again for the request to %h", watch_address));
++            fail($sformatf("reg_ack rose again for the request to %h", edge_address));
 +          else if (!edge_performed)
 +            fail($sformatf("reg_ack rose for the request to %h before the core side could have performed it",
-+                           watch_address));
++                           edge_address));
 +          else if (edge_after_perform < 3)
 +            fail($sformatf("reg_ack rose for the request to %h at register port edge %0d after the core side could first have performed it, the third at the earliest",
-+                           watch_address, edge_after_perform));
++                           edge_address, edge_after_perform));
 +          watch_rises++;
 +          if (watch_reset_met())
 +            acks_after_core_reset++;
 +          if (!edge_write && edge_known) begin
 +            reads_checked++;
 +            if (reg_rdata !== edge_expected)
-+              fail($sformatf("read of %h acknowledged with %h, expected %h%s", watch_address, reg_rdata, edge_expected,
++              fail($sformatf("read of %h acknowledged with %h, expected %h%s", edge_address, reg_rdata, edge_expected,
 +                             watch_reset_met() ? " after the core reset that met it" : ""));
 +          end
 +        end
@@ -367,6 +368,7 @@ index ba7e54b..39b8657 100644
 +      edge_performed     = watch_perform != NEVER;
 +      edge_after_perform = watch_edges_after_perform;
 +      edge_write         = watch_write;
++      edge_address       = watch_address;
 +      edge_known         = register_value(watch_address, edge_expected);
      end
 +    if (!reg_rst_n || shift_phase)
@@ -453,7 +455,7 @@ index ba7e54b..39b8657 100644
      #0.1;
      if (bin0_ready || bin1_ready || trk_ready || rec_valid)
        fail($sformatf("core_rst_n fell but bin ready %b%b, trk_ready %b, rec_valid %b",
-@@ -587,7 +807,8 @@ module tianguan_ccc_tb;
+@@ -587,7 +809,8 @@ module tianguan_ccc_tb;
  
    // register master
    task automatic reg_access(input bit write, input bit [11:0] address, input bit [31:0] data,
@@ -463,7 +465,7 @@ index ba7e54b..39b8657 100644
      int version, waited;
      @(negedge reg_domain_clk);
      reg_we    = write;
-@@ -595,6 +816,8 @@ module tianguan_ccc_tb;
+@@ -595,6 +818,8 @@ module tianguan_ccc_tb;
      reg_wdata = data;
      reg_req   = 1'b1;
      request_in_core_reset = !core_rst_n || core_in_reset;
@@ -472,7 +474,7 @@ index ba7e54b..39b8657 100644
      version   = write ? configs.begin_write(edge_count, address, data) : -1;
      completed = 1'b0;
      read_data = '0;
-@@ -619,7 +842,12 @@ module tianguan_ccc_tb;
+@@ -619,7 +844,12 @@ module tianguan_ccc_tb;
          return;
        end
      end
@@ -486,7 +488,7 @@ index ba7e54b..39b8657 100644
      configs.complete(version, edge_count);
      reg_last_wait = waited;
      if (expect_fast && !request_in_core_reset && !test_mode) begin
-@@ -629,6 +857,7 @@ module tianguan_ccc_tb;
+@@ -629,6 +859,7 @@ module tianguan_ccc_tb;
          fast_access_worst = waited;
      end
  
@@ -494,7 +496,7 @@ index ba7e54b..39b8657 100644
      @(negedge reg_domain_clk);
      reg_req = 1'b0;
      waited  = 0;
-@@ -687,6 +916,36 @@ module tianguan_ccc_tb;
+@@ -687,6 +918,36 @@ module tianguan_ccc_tb;
      reg_expect(12'h015, 32'(model.trk_offgrid), "TRK_OFFGRID");
      reg_expect(12'h016, 32'(model.trk_excess), "TRK_EXCESS");
      reg_expect(12'h017, 32'(model.trk_boundary), "TRK_BOUNDARY");
@@ -531,7 +533,7 @@ index ba7e54b..39b8657 100644
    endtask
  
    // stimulus
-@@ -968,7 +1227,7 @@ module tianguan_ccc_tb;
+@@ -968,7 +1229,7 @@ module tianguan_ccc_tb;
        end
        send_tracks(tag + 8'(n), eta, phi, 0, 1'b1, 15);
      end
@@ -540,7 +542,7 @@ index ba7e54b..39b8657 100644
    endtask
  
    task automatic run_directed();
-@@ -1099,7 +1358,7 @@ module tianguan_ccc_tb;
+@@ -1099,7 +1360,7 @@ module tianguan_ccc_tb;
      rec_hold_low = 1'b1;
      wait_edges(3 * EVENT_PERIOD);
      rec_hold_low = 1'b0;
@@ -549,7 +551,7 @@ index ba7e54b..39b8657 100644
  
      // single-edge stalls
      rec_ready_percent = 70;
-@@ -1110,7 +1369,21 @@ module tianguan_ccc_tb;
+@@ -1110,7 +1371,21 @@ module tianguan_ccc_tb;
        send_bins(tag + 8'(n), PROFILE_RANDOM, base + EVENT_PERIOD * n);
        send_tracks(tag + 8'(n), eta, phi, base + EVENT_PERIOD * n);
      end
@@ -572,7 +574,7 @@ index ba7e54b..39b8657 100644
    endtask
  
    task automatic run_framing();
-@@ -1229,10 +1502,12 @@ module tianguan_ccc_tb;
+@@ -1229,10 +1504,12 @@ module tianguan_ccc_tb;
      if (data[3:0] != 4'(lanes))
        fail("INFO changed by a write");
      reg_write(12'h010, 32'h1234);
@@ -586,7 +588,7 @@ index ba7e54b..39b8657 100644
      foreach (unused[i])
        reg_expect(unused[i], 32'h0, "unused address");
      reg_expect(12'h001, 32'h0, "CONTROL");
-@@ -1345,7 +1620,8 @@ module tianguan_ccc_tb;
+@@ -1345,7 +1622,8 @@ module tianguan_ccc_tb;
        @(posedge port_clk);
      core_reset_pulse(6);
      restart_sources(tag + 8'd2, 0);
@@ -596,7 +598,7 @@ index ba7e54b..39b8657 100644
      tag = tag + 8'd3;
      base = edge_count + 20;
      for (int n = 0; n < 3; n++) begin
-@@ -1356,22 +1632,28 @@ module tianguan_ccc_tb;
+@@ -1356,22 +1634,28 @@ module tianguan_ccc_tb;
      load_config(target);
      wait_idle();
  
@@ -630,7 +632,7 @@ index ba7e54b..39b8657 100644
    endtask
  
    // A configuration write held by a stored event is abandoned after 30 register clock
-@@ -1430,8 +1712,12 @@ module tianguan_ccc_tb;
+@@ -1430,8 +1714,12 @@ module tianguan_ccc_tb;
      // register port reset in mid-traffic, then a read in the first reg_clk period after it
      wait_for_starts(2);
      wait_edges(200);
@@ -643,7 +645,7 @@ index ba7e54b..39b8657 100644
      reg_read(12'h010, data);
      wait_idle();
      check_counters();
-@@ -1470,6 +1756,195 @@ module tianguan_ccc_tb;
+@@ -1470,6 +1758,195 @@ module tianguan_ccc_tb;
      wait_idle();
    endtask
  
@@ -839,7 +841,7 @@ index ba7e54b..39b8657 100644
    // Lane l of batch b sits at eta row (b + 5 l) mod 24 and phi column (b + 10 l) mod 48,
    // so over 48 batches every lane takes every row and every column.
    task automatic run_sweep();
-@@ -1509,7 +1984,10 @@ module tianguan_ccc_tb;
+@@ -1509,7 +1986,10 @@ module tianguan_ccc_tb;
      #20;
      core_clock_on = !test;
      reg_clock_on  = !test;
@@ -851,7 +853,7 @@ index ba7e54b..39b8657 100644
    endtask
  
    // A read while the chains shift. Only the clocking of the register port is judged,
-@@ -1535,7 +2013,7 @@ module tianguan_ccc_tb;
+@@ -1535,7 +2015,7 @@ module tianguan_ccc_tb;
      int        eta[$], phi[$];
      bit [7:0]  tag;
  
@@ -860,7 +862,7 @@ index ba7e54b..39b8657 100644
      switch_clocks(1'b1, 1'b0);
      target = random_config(1000);
      load_config(target);
-@@ -1575,6 +2053,7 @@ module tianguan_ccc_tb;
+@@ -1575,6 +2055,7 @@ module tianguan_ccc_tb;
      core_rst_n = 1'b1;
      restart_sources(tag + 8'd2, 0);
      reg_expect(12'h000, 32'(lanes), "INFO after test mode");
@@ -868,7 +870,7 @@ index ba7e54b..39b8657 100644
      defaults = new();
      check_config(defaults);
      random_positions(lanes + 2, eta, phi);
-@@ -1603,8 +2082,10 @@ module tianguan_ccc_tb;
+@@ -1603,8 +2084,10 @@ module tianguan_ccc_tb;
        lanes = 8;
      end
      model.lanes = lanes;
@@ -879,7 +881,7 @@ index ba7e54b..39b8657 100644
  
      send_bin_marker(0, 8'h0, 0);
      send_bin_marker(1, 8'h0, 0);
-@@ -1626,6 +2107,10 @@ module tianguan_ccc_tb;
+@@ -1626,6 +2109,10 @@ module tianguan_ccc_tb;
      $display("SUMMARY counters since the last core reset or clear: events %0d, bad %0d, resync %0d, bins dropped %0d, tracks dropped %0d, off grid %0d, excess %0d, boundary %0d",
               model.events_paired, model.bin_bad, model.bin_resync, model.bin_dropped, model.trk_dropped,
               model.trk_offgrid, model.trk_excess, model.trk_boundary);
@@ -890,7 +892,7 @@ index ba7e54b..39b8657 100644
  
      if (test_name == "workload") begin
        starts = model.start_edges.size();
-@@ -1664,11 +2149,11 @@ module tianguan_ccc_tb;
+@@ -1664,11 +2151,11 @@ module tianguan_ccc_tb;
      $finish;
    endtask
  
