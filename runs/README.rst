@@ -815,6 +815,16 @@ Records of the deciding runs are beside this file.
      - 0
      - 14,190
      - eco1-repair
+   * - eco1-signoff-4
+     - 5
+     - ECO sign-off from a clean checkout of 233a0ae, RECORD=1: SIGNOFF FAIL on recovery in shift (-134.1 ps at SS) and removal in capture (-75.8 ps at SS) at the register port's new reset synchronizer of core_rst_n, and the two pending rows that now pass; 27 checks and 12 of 13 own checks passed
+     - +25.9 (sign-off, func)
+     - 0
+     - -75.8 (capture removal, SS, sign-off); +6.0 (func, FF)
+     -
+     - 0
+     - 14,190
+     - eco1-signoff-4
 
 From signoff-1 on, slack is the sign-off's (its own extraction) where the
 column says so, and the layout has the frozen outline.

@@ -26,20 +26,20 @@ tianguan_ccc_eco1,bench_event_capacity_cycles,386
 tianguan_ccc_eco1,bench_event_cycles,648
 tianguan_ccc_eco1,bench_lanes,5
 tianguan_ccc_eco1,bench_tracks_per_event,20
-tianguan_ccc_eco1,bench_traffic_end_ns,8531.5
-tianguan_ccc_eco1,bench_traffic_start_ns,4081.1
-tianguan_ccc_eco1,cell_area_um2,17804.1
+tianguan_ccc_eco1,bench_traffic_end_ns,7331.2
+tianguan_ccc_eco1,bench_traffic_start_ns,2880.8
+tianguan_ccc_eco1,cell_area_um2,17804.4
 tianguan_ccc_eco1,core_area_um2,36050.5
 tianguan_ccc_eco1,die_area_um2,75030.3
-tianguan_ccc_eco1,excepted_endpoints,166
-tianguan_ccc_eco1,exceptions,14
-tianguan_ccc_eco1,hold_slack_ns,0.005266
+tianguan_ccc_eco1,excepted_endpoints,170
+tianguan_ccc_eco1,exceptions,15
+tianguan_ccc_eco1,hold_slack_ns,-0.075848
 tianguan_ccc_eco1,max_delays_ns,10.693
 tianguan_ccc_eco1,period_ns,0.693
-tianguan_ccc_eco1,power_mw,128.074
+tianguan_ccc_eco1,power_mw,128.076
 tianguan_ccc_eco1,record_deadline_excess,6
-tianguan_ccc_eco1,setup_slack_ns,0.025922
-tianguan_ccc_eco1,synth_cells,88895
-tianguan_ccc_eco1,timed_endpoints,170385
+tianguan_ccc_eco1,setup_slack_ns,-0.134123
+tianguan_ccc_eco1,synth_cells,88961
+tianguan_ccc_eco1,timed_endpoints,170394
 tianguan_ccc_eco1,track_capacity_excess,0
-tianguan_ccc_eco1,wire_length_um,1.2149e+06
+tianguan_ccc_eco1,wire_length_um,1.21371e+06
