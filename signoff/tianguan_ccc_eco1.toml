@@ -41,7 +41,7 @@ sdc = ["constraints/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc"]
+sdc = ["eco/constraints/shift.sdc"]
 
 [[mode]]
 name = "capture"
