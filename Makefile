@@ -34,7 +34,7 @@ SDC_DIR := eco/constraints
 MUX_GATING_EXCEPTION :=
 SIGNOFF_NAME := $(TOP)_eco1
 LAST := eco1/final
-LAST_DRC := $(ECO1)/round2/drc.rpt
+LAST_DRC := $(ECO1)/final/drc.rpt
 SYNTH_DIR := $(ECO1)/synth
 CHECKED_SOURCES := $(ECO1_SOURCES)
 BENCH_FILES := $(ECO1_BENCH)
@@ -276,16 +276,44 @@ $(ECO1)/round2/inputs.sha256: STAGE_INPUTS = $(ECO1)/patched/$(TOP).odb $(ECO1)/
 
 $(ECO1)/round2/inputs.sha256: | $(ECO1)/patched/$(TOP).odb
 
-$(ECO1)/final/$(TOP).odb: $(ECO1)/round2/inputs.sha256
+$(ECO1)/repaired/$(TOP).odb: $(ECO1)/round2/inputs.sha256
 	IN=$(ECO1)/patched/$(TOP).odb SPEF_SLOW=$(ECO1)/patched/$(TOP).spef SPEF_FAST=$(ECO1)/patched/$(TOP).spef \
 	  ECO_REPAIR_SETTINGS=$(ECO_REPAIR_SETTINGS) SDC=constraints/func.sdc START=$(ECO1)/round1/start_cells.txt SHORT_BEFORE=$(ECO1)/round1/short_before.txt \
 	  OUT=$(ECO1)/round2 $(LAYOUT) eco/repair.tcl 2>&1 | tee $(ECO1)/round2/round.log
 	mkdir -p $(@D)
 	$(call FINISH,$(ECO1)/round2/routed.odb,$(@D))
+
+# Test mode rounds on the extracted second round: hold and removal of the patch in shift, then in
+# capture, each in a session of its own. The last detailed route's report goes with the final
+# layout.
+ECO1_TEST_MODES := shift capture
+
+$(ECO1)/test/inputs.sha256: STAGE_INPUTS = $(ECO1)/repaired/$(TOP).odb $(ECO1)/repaired/$(TOP).spef \
+  eco/common.tcl eco/test_modes.tcl $(wildcard eco/constraints/*.sdc) $(CONSTRAINTS) constraints/shift.sdc \
+  constraints/capture.sdc $(SETTINGS) $(FINISH_SCRIPTS)
+
+$(ECO1)/test/inputs.sha256: | $(ECO1)/repaired/$(TOP).odb
+
+$(ECO1)/final/$(TOP).odb: $(ECO1)/test/inputs.sha256
+	database=$(ECO1)/repaired/$(TOP).odb; \
+	report=$(ECO1)/round2/drc.rpt; \
+	for mode in $(ECO1_TEST_MODES); do \
+	  rm -rf $(ECO1)/test/$$mode; \
+	  mkdir -p $(ECO1)/test/$$mode; \
+	  IN=$$database SPEF_SLOW=$(ECO1)/repaired/$(TOP).spef SPEF_FAST=$(ECO1)/repaired/$(TOP).spef \
+	    SDC=eco/constraints/$$mode.sdc START=$(ECO1)/round1/start_cells.txt CHANGED="$(subst ',,$(ECO1_CHANGED))" OUT=$(ECO1)/test/$$mode \
+	    $(LAYOUT) eco/test_modes.tcl 2>&1 | tee $(ECO1)/test/$$mode/round.log; \
+	  test -f $(ECO1)/test/$$mode/routed.odb || exit 1; \
+	  database=$(ECO1)/test/$$mode/routed.odb; \
+	  if [ -f $(ECO1)/test/$$mode/drc.rpt ]; then report=$(ECO1)/test/$$mode/drc.rpt; fi; \
+	done; \
+	mkdir -p $(@D); \
+	cp $$report $(@D)/drc.rpt; \
+	$(call FINISH,$$database,$(@D))
 	cp $(ECO1)/round1/scan_chains.txt $(@D)/scan_chains.txt
 
-$(ECO1)/final/$(TOP).def $(ECO1)/final/$(TOP).v $(ECO1)/final/$(TOP).spef $(ECO1)/final/scan_chains.txt: \
-  $(ECO1)/final/$(TOP).odb
+$(ECO1)/final/$(TOP).def $(ECO1)/final/$(TOP).v $(ECO1)/final/$(TOP).spef $(ECO1)/final/scan_chains.txt \
+  $(ECO1)/final/drc.rpt: $(ECO1)/final/$(TOP).odb
 
 eco1: $(ECO1)/final/$(TOP).odb $(ECO1)/final/$(TOP).gds
 
@@ -297,7 +325,7 @@ VIEW_SOURCES = $(BUILD)/$(VIEW_STAGE)/$(TOP)
 VIEW_SESSIONS := abstract SS TT FF func shift capture
 
 $(OUT_DIR)/views/$(TOP).lef: $(VIEW_SOURCES).odb $(VIEW_SOURCES).spef $(VIEW_SOURCES).gds flow/views.tcl \
-  $(CONSTRAINTS) constraints/shift.sdc constraints/capture.sdc $(SETTINGS)
+  $(CONSTRAINTS) constraints/shift.sdc constraints/capture.sdc $(wildcard $(SDC_DIR)/*.sdc) $(SETTINGS)
 	mkdir -p $(@D)
 	for view in $(VIEW_SESSIONS); do \
 	  IN=$(VIEW_SOURCES).odb SPEF=$(VIEW_SOURCES).spef VIEW=$$view OUT=$(@D) \
@@ -705,10 +733,11 @@ endif
 
 check-frozen-unrouted: $(ECO1)/final/$(TOP).odb
 	mkdir -p $(ECO1)/signoff
-	for round in round1 round2; do \
+	for round in round1 round2 $(patsubst $(ECO1)/%/repaired.def,%,$(wildcard $(ECO1)/test/*/repaired.def)); do \
+	  name=$$(echo $$round | tr / _); \
 	  $(SIGNOFF) signoff/$(TOP)_eco1.toml --only frozen -D layout=$(ECO1)/$$round/repaired.def \
-	    --out $(ECO1)/signoff/frozen_$$round > $(ECO1)/signoff/frozen_$$round.log 2>&1 || true; \
-	  grep '^PASS  frozen' $(ECO1)/signoff/frozen_$$round.log; \
+	    --out $(ECO1)/signoff/frozen_$$name > $(ECO1)/signoff/frozen_$$name.log 2>&1 || true; \
+	  grep '^PASS  frozen' $(ECO1)/signoff/frozen_$$name.log; \
 	done
 
 own-checks:
@@ -751,7 +780,7 @@ signoff-variant: $(BUILD)/$(LAST)/$(TOP).def $(BUILD)/$(LAST)/$(TOP).gds
 # command on the ECO's configuration with its release bars (every check, nothing open) beside
 # every own check, the run's worst paths, and the hand-off timing against the run's; then release
 # 1.2's layout signed off as in make signoff. All run even if one fails.
-RELEASE_RUN := release-4
+RELEASE_RUN := release-5
 
 release:
 	status=0; \
@@ -798,7 +827,7 @@ CHAIN_DESCRIPTION := $(OUT_DIR)/chains/$(TOP)_scan_chains.txt
 # One session for each mode and corner, in the routed-design check's timer on the DEF and the
 # extraction's SPEF, so that the reports read the sign-off's slack. make -j runs them side by side.
 $(TIMING_REPORTS)/%/summary.txt: $(BUILD)/$(LAST)/$(TOP).def $(BUILD)/$(LAST)/$(TOP).spef flow/timing_reports.tcl \
-  $(CONSTRAINTS) constraints/shift.sdc constraints/capture.sdc $(SETTINGS)
+  $(CONSTRAINTS) constraints/shift.sdc constraints/capture.sdc $(wildcard $(SDC_DIR)/*.sdc) $(SETTINGS)
 	mkdir -p $(@D)
 	DEF=$(BUILD)/$(LAST)/$(TOP).def SPEF=$(BUILD)/$(LAST)/$(TOP).spef MODE=$(firstword $(subst /, ,$*)) \
 	  CORNER=$(lastword $(subst /, ,$*)) OUT=$(@D) $(TIMING) flow/timing_reports.tcl 2>&1 | tee $(@D)/timing.log
