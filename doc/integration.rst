@@ -701,6 +701,16 @@ reset, and should read ``reg_rdata`` only for a request raised after the last
 core reset has ended. Their capture constraints need the exception above
 added by the integrator.
 
+The repair adds a reset synchronizer of ``core_rst_n`` on ``reg_clk`` inside
+the register port. In shift its two flops are in group 3 and take
+``scan_clk3``, while ``core_rst_n`` is budgeted against ``shift_clk1`` for the
+core's own reset synchronizer in group 1. The two groups' edges are half a
+period apart, so no tester window of half a period ends before both. Release
+1.3's shift constraints therefore bound the pin's paths to these two flops to
+one test period, as the functional constraints bound every reset path, and
+keep their removal check. In capture the two reset pins have buffers in
+front of them, added by the ECO for removal.
+
 Known weaknesses and open items
 -------------------------------
 

@@ -618,3 +618,14 @@ a group 1 chain, and repairs and routes the touched nets. ``eco/repair.tcl``
 repairs the extracted result once more. Both hold the start cells and every
 net that no added cell touches, so that repair works on the patch's paths
 alone.
+``eco/test_modes.tcl`` then times the result in shift and in capture, each in
+a session of its own, and puts buffers in front of every end of the patch
+that has less than its hold margin there. An end is the patch's when an added
+cell ends or starts it, or when its cell is one of the changed end points'
+(the register port and the read data), whose places stayed. The margin is
+7 ps, since this timer reads the register port's read data hold about 1 ps
+better than the sign-off, or 20 ps from a port, since it counts port budgets
+from one register for both corners. In capture this buffers the removal of
+the register port's core reset synchronizer, whose clock arrives about 40 ps
+after the mean of the groups' while ``core_rst_n`` counts from the mean with
+a shortest delay of 0.

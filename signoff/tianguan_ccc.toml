@@ -112,7 +112,7 @@ reason = "request word, held by the register port from the reg_clk edge before r
 scheme = "qualified"
 from = ["u_config_regs.read_data"]
 to = ["u_reg_port.*"]
-reason = "read data, loaded before done rises and held while done is high, and the register port loads it only at the rise of its synchronized done; this holds only without a core reset alone, which clears read data and done within two core edges whatever the register port has sampled, so a read that meets one can be acknowledged with 0 (Integration, \"Known faults\")"
+reason = "read data, loaded before done rises and held while done is high, and the register port loads it only at the rise of its synchronized done; this holds only without a core reset alone, which clears read data and done within two core edges whatever the register port has sampled, so a read that meets one can be acknowledged with 0 (Integration, \"Register port repair\")"
 
 [[crossing]]
 scheme = "synchroniser"
