@@ -825,6 +825,26 @@ Records of the deciding runs are beside this file.
      - 0
      - 14,190
      - eco1-signoff-4
+   * - eco1-slack-1
+     - 5
+     - test mode rounds (patch ends to 6 ps, 20 from ports; 8 buffers at the synchronizer's resets) and release 1.3's shift bound on core_rst_n; sign-off slack, electrical and frozen checks pass, capture hold 5.007 ps at the read data register
+     - +25.9 (sign-off, func)
+     - 0
+     - +5.0 (capture, FF, sign-off)
+     -
+     - 0
+     -
+     - eco1-test-modes
+   * - eco1-slack-2
+     - 5
+     - the register port and read data count as the patch's, 7 ps of margin (43 buffers, 1,067 cells added); slack, electrical, frozen and the layout goals pass, figures recorded
+     - +25.9 (sign-off, func)
+     - 0
+     - +5.2 (capture, FF, sign-off)
+     -
+     - 0
+     - 14,219
+     - eco1-test-modes
 
 From signoff-1 on, slack is the sign-off's (its own extraction) where the
 column says so, and the layout has the frozen outline.

@@ -33,12 +33,12 @@ tianguan_ccc_eco1,core_area_um2,36050.5
 tianguan_ccc_eco1,die_area_um2,75030.3
 tianguan_ccc_eco1,excepted_endpoints,170
 tianguan_ccc_eco1,exceptions,15
-tianguan_ccc_eco1,hold_slack_ns,-0.075848
+tianguan_ccc_eco1,hold_slack_ns,0.005237
 tianguan_ccc_eco1,max_delays_ns,10.693
 tianguan_ccc_eco1,period_ns,0.693
 tianguan_ccc_eco1,power_mw,128.076
 tianguan_ccc_eco1,record_deadline_excess,6
-tianguan_ccc_eco1,setup_slack_ns,-0.134123
+tianguan_ccc_eco1,setup_slack_ns,0.025896
 tianguan_ccc_eco1,synth_cells,88961
 tianguan_ccc_eco1,timed_endpoints,170394
 tianguan_ccc_eco1,track_capacity_excess,0
