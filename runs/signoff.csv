@@ -31,8 +31,8 @@ tianguan_ccc_eco1,bench_traffic_start_ns,2880.8
 tianguan_ccc_eco1,cell_area_um2,17804.4
 tianguan_ccc_eco1,core_area_um2,36050.5
 tianguan_ccc_eco1,die_area_um2,75030.3
-tianguan_ccc_eco1,excepted_endpoints,170
-tianguan_ccc_eco1,exceptions,15
+tianguan_ccc_eco1,excepted_endpoints,172
+tianguan_ccc_eco1,exceptions,16
 tianguan_ccc_eco1,hold_slack_ns,0.005237
 tianguan_ccc_eco1,max_delays_ns,10.693
 tianguan_ccc_eco1,period_ns,0.693
