@@ -722,8 +722,8 @@ Known weaknesses and open items
      - Figure
      - Run
    * - Thin timing margins
-     - functional setup +25.9 ps at SS, on a register path into the record writer, and hold +5.3 ps at least (capture, FF, at a record memory's write data; +6.0 ps in func and shift at FF), at the sign-off's slack check
-     - release-4
+     - functional setup +25.9 ps at SS, on a register path into the record writer, and hold +5.3 ps at least (capture, FF, at a record memory's write data; +6.0 ps in func and shift at FF), at the sign-off's slack check. Release 1.3 has the same setup and +5.2 ps of hold at the same place
+     - release-4, eco1-slack-2
    * - Capture clock
      - the capture clock follows the functional clocks' shape, one common offset later for the four groups (62.5 to 66.5 ps at SS); the register port's capture offset is 6 to 10 ps shorter than the groups' at SS
      - release-4 (own clock check)

@@ -103,3 +103,9 @@ five figures, since ``--only`` ran no bench, so it reads as an error there.
 Functional timing is release 1.2's: setup +25.9 ps at SS and hold +6.0 ps at
 FF, in shift +6.0 ps at FF too. Neither run covered the function, layout,
 power or decks checks, which the release run makes.
+
+Run eco1-slack-3 (``--only sdc,exceptions,constrained --record``, 69 min)
+passed all 26 constrained items on the same layout. The shift bound adds one
+exception, so the ECO now has 16 exceptions over 172 ends against 15 over 170,
+and those figures were recorded too, since a count of 16 against 15 lies
+outside the record check's 2%.

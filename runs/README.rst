@@ -845,6 +845,26 @@ Records of the deciding runs are beside this file.
      - 0
      - 14,219
      - eco1-test-modes
+   * - eco1-slack-3
+     - 5
+     - sign-off's constraint checks on eco1-slack-2's layout: 26 of 26 constrained items, 16 exceptions over 172 ends recorded
+     -
+     -
+     -
+     -
+     -
+     - 14,219
+     - eco1-test-modes
+   * - release-5
+     - 5
+     - ``make release-variant VARIANT=eco1`` from a clean checkout of af03169: SIGNOFF PASS on the ECO's configuration with the release bars; release 1.3; 13 own checks passed
+     - +25.9 (sign-off)
+     - 0
+     - +5.2 (capture, FF, sign-off)
+     -
+     - 0
+     - 14,219
+     - release-5
 
 From signoff-1 on, slack is the sign-off's (its own extraction) where the
 column says so, and the layout has the frozen outline.
